@@ -49,7 +49,9 @@ def rectangles(free, width, height, gap):
     half_height = units(height) // 2
     step_x = 2 * half_width + units(gap)
     step_y = 2 * half_height + units(gap)
-    corners = free.sized(-half_width, -half_height).moved(-half_width, -half_height)
+    # Region.sized takes (dx, dy) only with the mode given: sized(dx, dy) alone reads dy as
+    # the mode and shrinks by dx on every side, which lets tall rectangles onto wires.
+    corners = free.sized(-half_width, -half_height, 2).moved(-half_width, -half_height)
     rows = pya.Region([pya.Box(die.left, y, die.right, y + 1)
                        for y in range(die.bottom, die.top, step_y)])
     boxes = []
