@@ -52,6 +52,12 @@ set scan_chains {{core_clk {0 1 2 3}}}
 # PLACEMENT
 set place_density 0.68
 
+# The reset of each third of the partition leaves its release register through a kit
+# multiplexer and reaches about 960 reset pins. Left to repair, each net became a string of
+# some 37 buffers, and its recovery path missed by 0.03 ns after routing; the partition's
+# timing view then asked for a 6.488 ns period at the top.
+set tree_drivers {u_part_in.u_west_bypass u_part_in.u_middle_bypass u_part_in.u_east_bypass}
+
 # CLOCK TREE
 # A root buffer beside the clock pin drives seven taps along the central band, 402.48 um apart,
 # and each tap takes the clock pins nearest to it. Taps 1, 3 and 5 lie on the x of the SRAM

@@ -141,7 +141,7 @@ foreach inst $anchored {
 puts "[llength $anchored] registers placed beside their pins"
 
 # FANOUT TREES
-# Inputs that reach hundreds of pins (scan enable, the partition's reset) get trees built by
+# Inputs that reach hundreds of pins (scan enable, a reset pin) get trees built by
 # place: groups of at most 8 loads, then groups of 8 buffers up to one root, each buffer at the
 # middle of what it drives. Left to repair, these nets become long strings of buffers that
 # miss the port budget, so the trees are kept from it. Clock gates take the input a gate's
@@ -263,6 +263,23 @@ foreach port [get_ports * -filter "direction == input"] {
   if {[llength [$net getITerms]] > 64} {
     fanout_tree [$net getName] registers
     fanout_tree [$net getName] gates
+  }
+}
+
+# A level may name cells whose outputs get trees too, such as the multiplexers that give each
+# region its reset. Their nets reach a thousand reset pins from one cell.
+if {[info exists tree_drivers]} {
+  foreach name $tree_drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "tree driver $name is not in the netlist"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        fanout_tree [[$iterm getNet] getName] registers
+        fanout_tree [[$iterm getNet] getName] gates
+      }
+    }
   }
 }
 
