@@ -87,6 +87,10 @@ set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4-TopMetal2 0.1}
 # rows ahead of plain fill for their Activ and GatPoly.
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
+# ANTENNAS
+# Each partition input gets a diode beside it at the top (see the routing stage).
+set block_input_diodes 1
+
 # SCAN
 # Chains by clock, each with the scan port bits it drives.
 set scan_chains {{core_clk {16 17 18 19}} {reg_clk {20}}}

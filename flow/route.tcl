@@ -7,6 +7,52 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 aim_timing_at_signoff
 
+# DIODES AT HARDENED BLOCKS
+# A block's abstract puts each input's gate area on the layer where the block's own wires
+# first reach that gate. The router's repair counts it from that layer only, while the
+# sign-off antenna check counts it on every layer of the top's wire, so a top wire that stays
+# on lower layers can be judged over the ratio after repair finds nothing. A level may put a
+# diode beside each input of its hardened blocks, outside the block's halo, before routing.
+if {[info exists block_input_diodes] && $block_input_diodes} {
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set block [ord::get_db_block]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $sram_masters} {
+      continue
+    }
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gap [expr {round([lindex $macro_halo 0] * 1000)}]
+      if {$x - [$outline xMin] < [$outline xMax] - $x} {
+        set x [expr {[$outline xMin] - $gap - [$diode getWidth]}]
+      } else {
+        set x [expr {[$outline xMax] + $gap}]
+      }
+      # A held input net takes its diode too, and stays held.
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set cell [odb::dbInst_create $block $diode [$inst getName]_diode_$diodes]
+      [$cell findITerm A] connect $net
+      $net setDoNotTouch $held
+      $cell setLocation $x [expr {$y - [$diode getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "$diodes diodes beside the inputs of hardened blocks"
+}
+
 # GLOBAL ROUTE
 # Metal2 carries most pin access on this kit, so it gives up the most capacity. The router
 # then spends far less time on crowded Metal2. A level may set its own adjustments.
