@@ -226,7 +226,8 @@ dict for {name entry} $trunk {
         if {![dict exists $widths $layer_name] || $width < [dict get $widths $layer_name]} {
           dict set widths $layer_name $width
         }
-        if {$width < 2 * [minimum_width $layer]} {
+        # A narrow shape within reach of a pin is that pin's access, which no rule can widen.
+        if {$width < 2 * [minimum_width $layer] && ![near_pin $net $box]} {
           incr narrow
         }
       }
