@@ -157,6 +157,22 @@ is the router's.
      - 0
      - 0
      - 7,103,089
+   * - `top_signoff`_, ``lira_acc``, first whole run (layout of cca92cd)
+     - sign-off
+     - 0.479
+     - 0
+     - 0.048
+     - 
+     - 0
+     - 7,117,485
+   * - `top_signoff`_, ``lira_acc``, reset trees, diodes, mended fill
+     - detailed route
+     - 0.34
+     - 0
+     - 0.08
+     - 0
+     - 0
+     - 7,116,331
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -165,3 +181,4 @@ is the router's.
 .. _top_first_layout: top_first_layout.rst
 .. _partition_signoff: partition_signoff.rst
 .. _top_route: top_route.rst
+.. _top_signoff: top_signoff.rst

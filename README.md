@@ -14,11 +14,17 @@ placed copies of one hardened partition (`lira_part`), about 139,000 synthesized
 
 ## Targets and results
 
-The partition is signed off: `signoff run signoff/lira_part.toml` gives
-SIGNOFF PASS (29 checks passed) on the layout of commit 5bdf723, whose summary
-is in [runs/lira_part_signoff.txt](runs/lira_part_signoff.txt). The top routes
-with no router violation, but it has not been through a whole sign-off run,
-misses one recovery path, and lacks the device-layer density fill, so
+The partition was signed off: `signoff run signoff/lira_part.toml` gave
+SIGNOFF PASS (29 checks passed) on its layout of commit 5bdf723, whose summary
+is in [runs/lira_part_signoff.txt](runs/lira_part_signoff.txt). Its flow now
+builds placed trees for its three region resets, so the current layout has not
+been through a whole run again. The top went through its first whole sign-off
+run on the layout of commit cca92cd: SIGNOFF FAIL, with antenna (2 nets), IR
+drop (2.204%), DRC and LVS (metal fill over wires) and the partition view's
+minimum period (-0.038 ns) failing, and every other check passing
+([runs/top_signoff.rst](runs/top_signoff.rst)). Each of the five has a change
+in the flow or the configuration since; on the rebuilt top the antenna check
+alone (`--only antenna`) passes, and the rest are not yet through a whole run, so
 **Lira-ACC is not signed off**. The open items stand in `signoff/pending`.
 
 RTL freeze: commit 591c5c4. Line and branch coverage is 100% at both levels
@@ -27,11 +33,11 @@ reason from a report, a review or a failing test.
 
 | Target | Limit | `lira_part` | `lira_acc` | Source |
 |---|---|---|---|---|
-| Setup at the slow corner, every mode | >= 0 ns | +0.013 ns | -1.39 ns (flow's extraction) | partition sign-off; [runs/top_route.rst](runs/top_route.rst) |
-| Hold at the fast corner, every mode | >= 0 ns | +0.100 ns | +0.07 ns (flow's extraction) | same |
-| Static IR drop at the workload | 0.48% / 1.12% | 0.124% | not run | partition sign-off |
+| Setup at the slow corner, every mode | >= 0 ns | +0.013 ns (layout of 5bdf723) | +0.479 ns (whole run, layout of cca92cd); +0.34 ns in the flow now | partition sign-off; [runs/top_signoff.rst](runs/top_signoff.rst) |
+| Hold at the fast corner, every mode | >= 0 ns | +0.100 ns | +0.048 ns (whole run); +0.08 ns in the flow now | same |
+| Static IR drop at the workload | 0.48% / 1.12% | 0.124% | 2.204% fed at 2 of 5 taps (whole run); five taps not yet run | partition sign-off; [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Current density at 1.25 times the workload | 0.42 of the LEF DC limit | not run | not run | `signoff/pending` |
-| Clock trunk at double width and spacing, Metal3 up | every trunk net | fails (Metal3 segments at minimum width) | fails (also tree nets to the partitions) | `scripts/trunk_width.tcl` |
+| Clock trunk at double width and spacing, Metal3 up | every trunk net | not run on the current layout | 2 of 14 nets fail (layout of cca92cd) | `scripts/trunk_width.tcl` |
 | Insertion delay | 5.1 ns | 2.22 ns (partition alone) | flat run not made | partition sign-off |
 | Skew across the hierarchy | 0.8 ns | 0.54 ns (partition alone) | flat run not made | partition sign-off |
 | Cycles per push, back to back | 512 | 512 | | bench run `workload` |
@@ -41,7 +47,7 @@ reason from a report, a review or a failing test.
 | Partition utilization at the start | 62% | 62.0% planned, 66.1% placed, 70.0% final | | [doc/plan.rst](doc/plan.rst), `make check-util` |
 | Channels between partitions | 60 um | | 56.70 um | [doc/plan.rst](doc/plan.rst) |
 | Outline near 1.6:1 | | 2,887.20 x 510.30 um | 4,002.00 x 2,491.02 um (1.61:1) | [doc/plan.rst](doc/plan.rst) |
-| DRC and LVS | no marker | 0 and 0 | not run | partition sign-off |
+| DRC and LVS | no marker | 0 and 0 | 147,658 fill markers and 1,033 shorts (whole run, fill since mended) | partition sign-off; [runs/top_signoff.rst](runs/top_signoff.rst) |
 | Router violations | 0 | 0 | 0 | flow |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 28 of 30, 15 of 20 | `make check` |
 | Equivalence of the flow's last netlist | proved | proved | proved | `make equiv` |
