@@ -2,6 +2,23 @@ source flow/common.tcl
 
 read_checkpoint route
 
+# TRUNK TAPER ECO
+# Narrow ways from pins on the clock trunk's rule keep to within this reach of their pins, as
+# the trunk width check allows; longer tapered segments get the rule back.
+source flow/trunk_taper.tcl
+set trunk_pin_reach 1.0
+set db [ord::get_db]
+set block [ord::get_db_block]
+set taper_level [[[$db getTech] findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+set taper_reach [expr {round($trunk_pin_reach * [$block getDbUnitsPerMicron])}]
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr widened [widen_net_tapers $net $taper_level $taper_reach]
+  }
+}
+puts "trunk taper: $widened segments widened to the trunk rule"
+
 # CHECKS
 check_placement -verbose
 check_antennas -report_file $out_dir/final_antennas.rpt

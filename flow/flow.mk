@@ -88,7 +88,7 @@ $(PART_LAYOUT)/route.odb $(PART_LAYOUT)/route.def &: \
 	$(call layout_stage,$(PART_SETTINGS),route,$(REPAIR_CORNERS))
 
 $(PART_LAYOUT)/final.odb $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v $(PART_LAYOUT)/final.gds &: \
-		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/stream.py flow/lira_part.tcl $(PART_LAYOUT)/route.odb $(PART_SDC))
+		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/trunk_taper.tcl flow/stream.py flow/lira_part.tcl $(PART_LAYOUT)/route.odb $(PART_SDC))
 	$(call layout_stage,$(PART_SETTINGS),finish)
 
 # One session a corner, so that no corner's delays reach another's view.
@@ -124,7 +124,7 @@ $(TOP_LAYOUT)/route.odb $(TOP_LAYOUT)/route.def &: \
 
 # The top's Activ and metal fill for the density rules goes into its GDS in a step of its own.
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.gds &: \
-		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/stream.py flow/fill.py flow/fill.json \
+		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/trunk_taper.tcl flow/stream.py flow/fill.py flow/fill.json \
 		flow/lira_acc.tcl $(TOP_LAYOUT)/route.odb $(TOP_SDC) $(TOP_VIEWS) $(PART_GDS))
 	$(call layout_stage,$(TOP_SETTINGS),finish)
 	klayout -zz -r flow/fill.py -rd gds=$(TOP_LAYOUT)/final.gds -rd rule_file=flow/fill.json \
