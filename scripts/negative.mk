@@ -1,0 +1,184 @@
+# NEGATIVE RUNS
+# Every own check is run on an input broken on purpose. A run passes only when the check exits
+# non-zero and its log holds the lines that the break must cause, because a crash or a missing
+# file also exits non-zero.
+NEGATIVE = $(CHECKS)/negative
+NEGATIVE_ALL = floorplan util scan four-state trunk flat em
+NEGATIVE_CHECKS ?= $(NEGATIVE_ALL)
+NEGATIVE_THREADS = 4
+NEGATIVE_OPENROAD = $(CHECK_OPENROAD) -threads $(NEGATIVE_THREADS)
+NEGATIVE_STA = $(CHECK_STA) -threads $(NEGATIVE_THREADS)
+NEGATIVE_SIMULATE = $(call simulate,{files},{top},,{log})
+
+.PHONY: check-negative $(NEGATIVE_ALL:%=negative-%)
+
+check-negative:
+	@unknown="$(filter-out $(NEGATIVE_ALL),$(NEGATIVE_CHECKS))"; \
+	if [ -n "$$unknown" ] || [ -z "$(strip $(NEGATIVE_CHECKS))" ]; then \
+	  echo "NEGATIVE_CHECKS must name one or more of: $(NEGATIVE_ALL)"; exit 1; \
+	fi
+	@failed=0; \
+	for check in $(NEGATIVE_CHECKS); do \
+	  $(MAKE) --no-print-directory negative-$$check || failed=1; \
+	done; \
+	exit $$failed
+
+# SHARED STEPS
+# Each run works in a folder of its own, which it empties first.
+$(NEGATIVE_ALL:%=negative-%): WORK = $(NEGATIVE)/$(patsubst negative-%,%,$@)
+
+# $(call negative_inputs,CHECK,FILES)
+negative_inputs = for file in $(2); do \
+	  if [ ! -s $$file ]; then echo "negative $(1): missing input ($$file)"; exit 1; fi; \
+	done
+
+# $(call negative_changed,CHECK,GOOD,BAD)
+negative_changed = if cmp -s $(2) $(3); then \
+	  echo "negative $(1): cannot make the bad input, $(3) is the same as $(2)"; exit 1; \
+	fi
+
+# $(call negative_verdict,CHECK,PATTERNS) runs after the check, with its exit status in $$status
+# and its output in $(WORK)/check.log. Every pattern, an extended regular expression in single
+# quotes, must match a line of that log.
+negative_verdict = log=$(WORK)/check.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "negative $(1): PASSED A BAD INPUT (see $$log)"; exit 1; \
+	fi; \
+	reasons=""; \
+	for pattern in $(2); do \
+	  if ! line=$$(grep -m 1 -E -e "$$pattern" $$log); then \
+	    echo "negative $(1): failed for another reason ($$(grep -v '^ *$$' $$log | tail -n 1)), see $$log"; \
+	    exit 1; \
+	  fi; \
+	  reasons="$${reasons:+$$reasons; }$$line"; \
+	done; \
+	echo "negative $(1): failed as expected ($$reasons)"
+
+# FLOORPLAN
+# The north accumulation SRAM of lane pair 0 is mirrored where it stands, so its pins face
+# away from the logic band.
+NEGATIVE_FLOORPLAN_DEF ?= $(PART_PLACED_DEF)
+
+negative-floorplan:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,floorplan,$(NEGATIVE_FLOORPLAN_DEF))
+	@cp $(NEGATIVE_FLOORPLAN_DEF) $(WORK)/place.def
+	@sed -E '/^ *- u_accum\.u_accum_p0_e\.u_macro /s/\) N ;$$/) FS ;/' \
+	  $(WORK)/place.def > $(WORK)/mirrored.def
+	@$(call negative_changed,floorplan,$(WORK)/place.def,$(WORK)/mirrored.def)
+	@status=0; \
+	LEVEL=lira_part DEF=$(WORK)/mirrored.def $(NEGATIVE_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,floorplan,'^MISS: SRAM u_accum\.u_accum_p0_e\.u_macro has its pins on the top edge')
+
+# UTILIZATION
+# The rows north of the partition's logic band at 255.15 um are dropped, which halves the core
+# under the same cells and SRAMs.
+negative-util:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,util,$(UTIL_PART_DEF))
+	@cp $(UTIL_PART_DEF) $(WORK)/place.def
+	@awk '!($$1 == "ROW" && $$5 >= 255150)' $(WORK)/place.def > $(WORK)/shrunk.def
+	@$(call negative_changed,util,$(WORK)/place.def,$(WORK)/shrunk.def)
+	@status=0; \
+	LEVEL=lira_part DEF=$(WORK)/shrunk.def UTIL_PLAN=$(UTIL_PART_PLAN) UTIL_MAX=$(UTIL_PART_MAX) \
+	  $(NEGATIVE_OPENROAD) scripts/utilization.tcl > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,util,'^utilization lira_part: [0-9.]+% is above the limit of')
+
+# SCAN SHIFT
+# The netlist in tests/cases has a cut link in chain 0 and two links swapped in chain 1, and
+# the shift must find both.
+NEGATIVE_SCAN_NETLIST = tests/cases/scan_broken.v
+NEGATIVE_SCAN_CHAINS = tests/cases/scan_broken_chains.txt
+
+negative-scan:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,scan,$(NEGATIVE_SCAN_NETLIST) $(NEGATIVE_SCAN_CHAINS))
+	@status=0; \
+	python3 scripts/scan_shift.py --top scan_broken --netlist $(NEGATIVE_SCAN_NETLIST) \
+	  --chains $(NEGATIVE_SCAN_CHAINS) --out $(WORK) --run '$(NEGATIVE_SIMULATE)' \
+	  > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,scan,'^SCAN MISMATCH chain 0 ' '^SCAN MISMATCH chain 1 ')
+
+# FOUR-STATE SIMULATION
+# The reset pin of the sum stream's valid register is left unconnected in the top's netlist.
+# The bench holds sum_ready low, so the register keeps its first X. The partition cannot serve
+# here, because its control outputs are plain pipelines from inputs held at zero and settle
+# long before the watched cycles even without a reset.
+negative-four-state:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,four-state,$(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_PART_NETLIST))
+	@cp $(FOUR_STATE_TOP_NETLIST) $(WORK)/lira_acc.v
+	@cp $(FOUR_STATE_PART_NETLIST) $(WORK)/lira_part.v
+	@sed -z -E 's/(\\u_sum_out\.sum_valid\$$[^;]*\.RESET_B)\([^)]*\)/\1()/' \
+	  $(WORK)/lira_acc.v > $(WORK)/lira_acc_floating_reset.v
+	@$(call negative_changed,four-state,$(WORK)/lira_acc.v,$(WORK)/lira_acc_floating_reset.v)
+	@status=0; \
+	python3 scripts/four_state.py --level lira_acc --name floating_reset \
+	  --netlist $(WORK)/lira_acc_floating_reset.v --netlist $(WORK)/lira_part.v \
+	  --out $(WORK) --run '$(NEGATIVE_SIMULATE)' > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,four-state,'^lira_acc floating_reset +sum_valid .* X/Z$$')
+
+# CLOCK TRUNK
+# The first Metal5 segment of the partition's root clock net is tapered to the layer's default
+# width, while the net keeps its rule.
+negative-trunk:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,trunk,$(TRUNK_PART_DEF))
+	@cp $(TRUNK_PART_DEF) $(WORK)/final.def
+	@awk '/^ *- clock_root_net /{net = 1} \
+	  net && !narrowed && /NEW Metal5 \(/{sub(/NEW Metal5 \(/, "NEW Metal5 TAPER ("); narrowed = 1} \
+	  /;$$/{net = 0} {print}' $(WORK)/final.def > $(WORK)/narrowed.def
+	@$(call negative_changed,trunk,$(WORK)/final.def,$(WORK)/narrowed.def)
+	@status=0; \
+	LEVEL=lira_part DEF=$(WORK)/narrowed.def $(NEGATIVE_OPENROAD) scripts/trunk_width.tcl \
+	  > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,trunk,'^clock_root_net .* 1 segments under twice the minimum width')
+
+# FLAT TIMING
+# Both levels' slow parasitics from their last sign-off runs are read at four times their
+# resistance and capacitance, through the units in the SPEF headers, so the clock arrives late.
+NEGATIVE_FLAT_SCALE = 4
+NEGATIVE_FLAT_SPEF = parasitics/slow_1p08V_125C.spef
+
+# $(call negative_flat_copy,SIGNOFF_OUT,LEVEL)
+negative_flat_copy = mkdir -p $(WORK)/$(2)/layout $(WORK)/$(2)/parasitics && \
+	cp $(1)/layout/final.v $(WORK)/$(2)/layout/final.v && \
+	awk '$$1 == "*R_UNIT" || $$1 == "*C_UNIT" {$$2 = $$2 * $(NEGATIVE_FLAT_SCALE)} {print}' \
+	  $(1)/$(NEGATIVE_FLAT_SPEF) > $(WORK)/$(2)/$(NEGATIVE_FLAT_SPEF)
+
+negative-flat:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,flat,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_TOP_OUT)/$(NEGATIVE_FLAT_SPEF) \
+	  $(CHECK_PART_OUT)/layout/final.v $(CHECK_PART_OUT)/$(NEGATIVE_FLAT_SPEF))
+	@$(call negative_flat_copy,$(CHECK_TOP_OUT),lira_acc)
+	@$(call negative_flat_copy,$(CHECK_PART_OUT),lira_part)
+	@$(call negative_changed,flat,$(CHECK_TOP_OUT)/$(NEGATIVE_FLAT_SPEF),$(WORK)/lira_acc/$(NEGATIVE_FLAT_SPEF))
+	@$(call negative_changed,flat,$(CHECK_PART_OUT)/$(NEGATIVE_FLAT_SPEF),$(WORK)/lira_part/$(NEGATIVE_FLAT_SPEF))
+	@status=0; \
+	SIGNOFF_MODE=func CORNER=slow TOP_OUT=$(WORK)/lira_acc PART_OUT=$(WORK)/lira_part \
+	  TOP_SDC=constraints/lira_acc.sdc REPORT_DIR=$(WORK)/reports \
+	  $(NEGATIVE_STA) scripts/flat_timing.tcl > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,flat,'^core_clk insertion \(ns\) .* MISS$$')
+
+# CURRENT DENSITY
+# The partition's VDD currents from its last sign-off run are scaled up four times. Its VSS
+# currents and both voltage maps are left as they were.
+NEGATIVE_EM_SCALE = 4
+NEGATIVE_EM_IR = $(CHECK_PART_OUT)/ir
+
+negative-em:
+	@rm -rf $(WORK) && mkdir -p $(WORK)/signoff/ir
+	@$(call negative_inputs,em,$(EM_PART_DEF) $(NEGATIVE_EM_IR)/VDD.current.csv $(NEGATIVE_EM_IR)/VDD.voltage.csv \
+	  $(NEGATIVE_EM_IR)/VSS.current.csv $(NEGATIVE_EM_IR)/VSS.voltage.csv)
+	@cp $(EM_PART_DEF) $(WORK)/final.def
+	@cp $(NEGATIVE_EM_IR)/VDD.voltage.csv $(NEGATIVE_EM_IR)/VSS.current.csv $(NEGATIVE_EM_IR)/VSS.voltage.csv \
+	  $(WORK)/signoff/ir/
+	@awk -F , -v OFS=, 'NR > 1 {$$7 = $$7 * $(NEGATIVE_EM_SCALE)} {print}' \
+	  $(NEGATIVE_EM_IR)/VDD.current.csv > $(WORK)/signoff/ir/VDD.current.csv
+	@$(call negative_changed,em,$(NEGATIVE_EM_IR)/VDD.current.csv,$(WORK)/signoff/ir/VDD.current.csv)
+	@status=0; \
+	{ DEF=$(WORK)/final.def OUT_DIR=$(WORK)/lira_part $(NEGATIVE_OPENROAD) scripts/supply_shapes.tcl && \
+	  python3 scripts/current_density.py --level lira_part=$(WORK)/signoff --out $(WORK); } \
+	  > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,em,'^lira_part +VDD +[A-Za-z0-9]+ .* [0-9]+ over$$')

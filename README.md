@@ -76,6 +76,7 @@ at both levels. Other targets:
 | `make equiv` | the last netlists of the flow against the RTL |
 | `make early` | early sign-off of each level's constraints on its placed layout |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make check-negative` | every own check on an input broken on purpose, passing only when each check fails |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the project's own checks |
 
 Results go under `build/`, which should be a link to a folder outside the
