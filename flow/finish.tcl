@@ -19,6 +19,11 @@ foreach net [$block getNets] {
 }
 puts "trunk taper: $widened segments widened to the trunk rule"
 
+# The wider segments can come within spacing of other nets' wires, which the router mends.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $out_dir/finish_drc.rpt -verbose 1
+puts "finish: [detailed_route_num_drvs] router violations"
+
 # CHECKS
 check_placement -verbose
 check_antennas -report_file $out_dir/final_antennas.rpt
