@@ -3,15 +3,15 @@ lira_part,bench_drain_cycles,4096
 lira_part,bench_power_from_ns,137217
 lira_part,bench_power_to_ns,162811
 lira_part,bench_push_cycles,512
-lira_part,cell_area_um2,522446
+lira_part,cell_area_um2,523489
 lira_part,core_area_um2,1.42208e+06
 lira_part,die_area_um2,1.47334e+06
 lira_part,excepted_endpoints,0
 lira_part,exceptions,4
-lira_part,hold_slack_ns,0.100212
+lira_part,hold_slack_ns,0.083442
 lira_part,period_ns,6.45
-lira_part,power_mw,109.297
-lira_part,setup_slack_ns,0.013377
+lira_part,power_mw,110.508
+lira_part,setup_slack_ns,0.171549
 lira_part,synth_cells,26383
 lira_part,timed_endpoints,21247
-lira_part,wire_length_um,2.38915e+06
+lira_part,wire_length_um,2.37494e+06
