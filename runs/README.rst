@@ -173,6 +173,30 @@ is the router's.
      - 0
      - 0
      - 7,116,331
+   * - `clock_trunk_eco`_, ``lira_part``, trunk widened only
+     - sign-off
+     - 0.171
+     - 0
+     - 0.083
+     - 
+     - 18 (sign-off)
+     - 997,189
+   * - `clock_trunk_eco`_, ``lira_part``, widened and routed again
+     - sign-off
+     - 0.172
+     - 0
+     - 0.083
+     - 0
+     - 0
+     - 997,189
+   * - `clock_trunk_eco`_, ``lira_acc``, widened and routed again
+     - detailed route
+     - 0.13
+     - 0
+     - 0.10
+     - 0
+     - 0
+     - 7,118,162
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -182,3 +206,4 @@ is the router's.
 .. _partition_signoff: partition_signoff.rst
 .. _top_route: top_route.rst
 .. _top_signoff: top_signoff.rst
+.. _clock_trunk_eco: clock_trunk_eco.rst
