@@ -197,6 +197,14 @@ is the router's.
      - 0
      - 0
      - 7,118,162
+   * - `top_signoff`_, ``lira_acc``, second whole run (layout of 4381a69)
+     - sign-off
+     - 0.115
+     - 0
+     - 0.084
+     - 
+     - 0
+     - 7,118,162
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst

@@ -1,4 +1,21 @@
 name,figure,value
+lira_acc,bench_drain_cycles,4096
+lira_acc,bench_power_from_ns,137217
+lira_acc,bench_power_to_ns,162811
+lira_acc,bench_push_cycles,512
+lira_acc,cell_area_um2,839742
+lira_acc,core_area_um2,8.81513e+06
+lira_acc,die_area_um2,9.96906e+06
+lira_acc,excepted_endpoints,3538
+lira_acc,exceptions,10
+lira_acc,hold_slack_ns,0.083594
+lira_acc,max_delays_ns,6.45
+lira_acc,period_ns,6.45
+lira_acc,power_mw,567.653
+lira_acc,setup_slack_ns,0.114539
+lira_acc,synth_cells,33146
+lira_acc,timed_endpoints,48346
+lira_acc,wire_length_um,3.31149e+06
 lira_part,bench_drain_cycles,4096
 lira_part,bench_power_from_ns,137217
 lira_part,bench_power_to_ns,162811

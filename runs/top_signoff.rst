@@ -1,5 +1,5 @@
-Top: first whole sign-off run
-=============================
+Top: whole sign-off runs
+========================
 
 Run: ``signoff run signoff/lira_acc.toml`` (signoff 1.6d) on the top's layout
 as the flow of commit cca92cd builds it, with the partition's views and GDS of
@@ -78,3 +78,59 @@ setup and +0.08 ns hold in the flow's extraction (placement: -0.15 ns).
 ``signoff run signoff/lira_acc.toml --only antenna`` on it passes: no net
 breaks an antenna rule. It has not been through a whole sign-off run; the partition, rebuilt with its reset
 trees, has not been through one again either.
+
+Second whole run
+----------------
+
+Run: ``signoff run --record signoff/lira_acc.toml`` on the top as the flow of
+commit 4381a69 builds it (reset trees, diodes at the partition inputs, mended
+fill, five taps a net, trunk tapers widened and routed again), with the
+partition of the same commit after its own passing run. It took 64 minutes.
+Verdict: SIGNOFF PASS, 30 checks passed, and its figures are in
+``runs/signoff.csv`` (summary in ``runs/lira_acc_signoff.txt``)::
+
+    SIGNOFF PASS lira_acc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    setup func slow 0.1145  shift slow 0.3829  bist slow 0.1145 (ns)
+    hold  func fast 0.0836  shift fast 0.0836  bist fast 0.0836 (ns)
+    drop/VSS 0.72642 % (at most 1.12), 8.72 mV at u_delay_buffer.g_sram[2].u_sram.u_macro
+    drop/VDD 0.66008 % (at most 1.12), 7.92 mV at input10053
+    routing 0 of 50613 signal nets open, 0 shorts, 0 violations; antenna 0 nets
+    lvs compared 167392 instances, 50615 nets and 586 ports; 0 shorts, 0 opens
+    power_mw=567.65  clock_latency_ns=2.721  clock_skew_ns=0.409  utilisation_pct=80.75
+    mutants 28 of 30 (all), 15 of 20 (control)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - First run (layout of cca92cd)
+     - Second run (layout of 4381a69)
+   * - antenna
+     - 2 nets over the ratio
+     - pass
+   * - IR drop, worst net
+     - 2.204% (VSS, 2 of 5 taps)
+     - 0.726% (VSS, 5 taps)
+   * - DRC
+     - 147,658 fill markers
+     - 0 markers
+   * - LVS
+     - 1,033 shorts
+     - clean
+   * - partition minimum period margin
+     - -0.038 ns
+     - +0.109 ns
+   * - worst setup, slow corner
+     - +0.479 ns
+     - +0.115 ns
+   * - worst hold, fast corner
+     - +0.048 ns
+     - +0.084 ns
+
+Not checked in this run, as its notes say: the kit's extra DRC rules (off in
+the configuration for a design of this size), the SRAMs' and the partitions'
+insides (the partition has its own passing run on the same GDS), glitch power,
+and 88 of 22,158 compare points of the fit's products, which rest on random
+simulation rather than a proof. The own checks that read this run's results
+(flat timing, current density) are in ``signoff/pending`` with their figures.
