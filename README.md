@@ -14,18 +14,35 @@ placed copies of one hardened partition (`lira_part`), about 139,000 synthesized
 
 ## Targets and results
 
-The partition was signed off: `signoff run signoff/lira_part.toml` gave
-SIGNOFF PASS (29 checks passed) on its layout of commit 5bdf723, whose summary
-is in [runs/lira_part_signoff.txt](runs/lira_part_signoff.txt). Its flow now
-builds placed trees for its three region resets, so the current layout has not
-been through a whole run again. The top went through its first whole sign-off
-run on the layout of commit cca92cd: SIGNOFF FAIL, with antenna (2 nets), IR
-drop (2.204%), DRC and LVS (metal fill over wires) and the partition view's
-minimum period (-0.038 ns) failing, and every other check passing
-([runs/top_signoff.rst](runs/top_signoff.rst)). Each of the five has a change
-in the flow or the configuration since; on the rebuilt top the antenna check
-alone (`--only antenna`) passes, and the rest are not yet through a whole run, so
-**Lira-ACC is not signed off**. The open items stand in `signoff/pending`.
+Both levels are signed off on the layouts that the flow of commit 4381a69
+builds: `signoff run` gave SIGNOFF PASS for the partition (28 checks) and then
+for the top (30 checks), whose summaries are in
+[runs/lira_part_signoff.txt](runs/lira_part_signoff.txt) and
+[runs/lira_acc_signoff.txt](runs/lira_acc_signoff.txt) and whose figures are in
+[runs/signoff.csv](runs/signoff.csv). The top's record is
+[runs/top_signoff.rst](runs/top_signoff.rst).
+
+Three of the project's own checks still miss, and these stand in
+`signoff/pending` with their figures: current density on the top's Metal1
+rails (1.58 times the derated limit), flat timing across the hierarchy (skew
+0.909 ns against 0.8 ns, SRAM clock to capture flops up to 0.528 ns against
+0.1 ns, and setup and hold misses that the levels' own sign-off runs do not
+show), and the locked size limit, which misstates the planned cell count.
+The maps of IR drop and current density are in [doc/images/supply](doc/images/supply).
+
+Known weaknesses of the checks, found while running them:
+
+- The four-state run cannot see a missing reset on the partition's control
+  outputs, because they are pipelines from inputs that the bench holds at
+  zero and settle before the watched cycles. Its negative run uses the top.
+- At the partition, sign-off feeds each net at its TopMetal1 pin shapes, so
+  the current density check sees no current in the TopMetal1 straps there.
+- Flat timing and the levels' own sign-off runs disagree by 0.5 ns on setup
+  and 0.09 ns on hold on the same paths inside the partition; the cause has
+  not been found, and the flat figures are listed as misses.
+- The top's placed slow-corner WNS moves with each new partition view, from
+  -0.40 ns to +0.11 ns over this work, on the recovery path of the east
+  strip's region resets; after routing it has stayed positive.
 
 RTL freeze: commit 591c5c4. Line and branch coverage is 100% at both levels
 outside the March engine's mismatch branch. From here an RTL change needs a
@@ -33,13 +50,13 @@ reason from a report, a review or a failing test.
 
 | Target | Limit | `lira_part` | `lira_acc` | Source |
 |---|---|---|---|---|
-| Setup at the slow corner, every mode | >= 0 ns | +0.013 ns (layout of 5bdf723) | +0.479 ns (whole run, layout of cca92cd); +0.34 ns in the flow now | partition sign-off; [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Hold at the fast corner, every mode | >= 0 ns | +0.100 ns | +0.048 ns (whole run); +0.08 ns in the flow now | same |
-| Static IR drop at the workload | 0.48% / 1.12% | 0.124% | 2.204% fed at 2 of 5 taps (whole run); five taps not yet run | partition sign-off; [runs/top_signoff.rst](runs/top_signoff.rst) |
-| Current density at 1.25 times the workload | 0.42 of the LEF DC limit | not run | not run | `signoff/pending` |
-| Clock trunk at double width and spacing, Metal3 up | every trunk net | not run on the current layout | 2 of 14 nets fail (layout of cca92cd) | `scripts/trunk_width.tcl` |
-| Insertion delay | 5.1 ns | 2.22 ns (partition alone) | flat run not made | partition sign-off |
-| Skew across the hierarchy | 0.8 ns | 0.54 ns (partition alone) | flat run not made | partition sign-off |
+| Setup at the slow corner, every mode | >= 0 ns | +0.172 ns (func, bist) | +0.115 ns (func, bist), +0.383 ns (shift) | sign-off of both levels |
+| Hold at the fast corner, every mode | >= 0 ns | +0.083 ns | +0.084 ns | same |
+| Static IR drop at the workload | 0.48% / 1.12% | 0.138% | 0.726% (VSS), 0.660% (VDD), fed at five taps a net | same |
+| Current density at 1.25 times the workload | 0.42 of the LEF DC limit | 0.68 of it at most (Metal1) | 1.58 of it on Metal1 rails, 70 segments; every other layer within | `make check-em`, `signoff/pending` |
+| Clock trunk at double width and spacing, Metal3 up | every trunk net | 9 of 9 nets | 15 of 15 nets | `make check-trunk` |
+| Insertion delay | 5.1 ns | 2.28 ns (partition alone) | 3.45 ns flat, slow corner | `make check-flat` |
+| Skew across the hierarchy | 0.8 ns | 0.54 ns (partition alone) | 0.909 ns flat, slow corner | `make check-flat`, `signoff/pending` |
 | Cycles per push, back to back | 512 | 512 | | bench run `workload` |
 | Cycles per drain, `sum_ready` high | 4,096 | 4,096 | | bench run `workload` |
 | Last reference sample to the estimate register | 48 cycles | 47 cycles | | RTL assertion |
@@ -47,7 +64,7 @@ reason from a report, a review or a failing test.
 | Partition utilization at the start | 62% | 62.0% planned, 66.1% placed, 70.0% final | | [doc/plan.rst](doc/plan.rst), `make check-util` |
 | Channels between partitions | 60 um | | 56.70 um | [doc/plan.rst](doc/plan.rst) |
 | Outline near 1.6:1 | | 2,887.20 x 510.30 um | 4,002.00 x 2,491.02 um (1.61:1) | [doc/plan.rst](doc/plan.rst) |
-| DRC and LVS | no marker | 0 and 0 | 147,658 fill markers and 1,033 shorts (whole run, fill since mended) | partition sign-off; [runs/top_signoff.rst](runs/top_signoff.rst) |
+| DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off of both levels |
 | Router violations | 0 | 0 | 0 | flow |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 28 of 30, 15 of 20 | `make check` |
 | Equivalence of the flow's last netlist | proved | proved | proved | `make equiv` |
