@@ -187,15 +187,24 @@ def offset_sweep():
     script = Script("offset_sweep")
     opening(script, STRESS_BANK)
 
+    # At offsets -47 and -46 the first tap of a window falls in the last lane and in lane 0 of a
+    # word, at the oldest end of the sample window. Each half of the sweep passes through both.
+    rising = [-48, -47, -46] + list(range(-40, 49, 8))
+    falling = list(range(40, -41, -8)) + [-46, -47, -48]
+    offsets = rising + falling
+
     baseline = 16
     start, width, position = 300, 128, 364
-    first_spectrum(script, rng, 25, [
+    first_spectrum(script, rng, len(offsets), [
         (BASELINE, baseline), (GAIN, 0), (THRESHOLD, 100),
         (WINDOW[0], window(start, width)), (REFERENCE[0], reference(position)), (COMMIT, 1)])
 
-    offsets = list(range(-48, 49, 8)) + list(range(40, -49, -8))
     script.words(random_words(rng, 8), push=False)
-    for offset in offsets:
+    for number, offset in enumerate(offsets):
+        # One idle word at the turn moves the falling half to the other push parity, so both
+        # ends of the sweep are resampled at both delays.
+        if number == len(rising):
+            script.words(random_words(rng, 1), push=False)
         samples = dense(rng)
         quiet(samples, rng, start, width, baseline)
         triangle(samples, position + offset, 200, 6, baseline)
