@@ -66,7 +66,7 @@ reason from a report, a review or a failing test.
 | Outline near 1.6:1 | | 2,887.20 x 510.30 um | 4,002.00 x 2,491.02 um (1.61:1) | [doc/plan.rst](doc/plan.rst) |
 | DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off of both levels |
 | Router violations | 0 | 0 | 0 | flow |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 28 of 30, 15 of 20 | `make check` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 29 of 30, 15 of 20 (28 in the whole run, before the wider offset sweep) | `make check`, [runs/mutants.rst](runs/mutants.rst) |
 | Equivalence of the flow's last netlist | proved | proved | proved | `make equiv` |
 | Scan shift through every chain | no mismatch | 4 chains pass | 21 chains pass | `make scan-check` |
 
