@@ -38,8 +38,10 @@ Known weaknesses of the checks, found while running them:
 - At the partition, sign-off feeds each net at its TopMetal1 pin shapes, so
   the current density check sees no current in the TopMetal1 straps there.
 - Flat timing and the levels' own sign-off runs disagree by 0.5 ns on setup
-  and 0.09 ns on hold on the same paths inside the partition; the cause has
-  not been found, and the flat figures are listed as misses.
+  and 0.09 ns on hold on the same paths inside the partition. Plain OpenSTA on
+  the partition alone, with its own netlist, parasitics and constraints,
+  gives the flat figure (-0.253 ns), so the gap is between the two timers'
+  readings of the cell tables. The flat figures are listed as misses.
 - The top's placed slow-corner WNS moves with each new partition view, from
   -0.40 ns to +0.11 ns over this work, on the recovery path of the east
   strip's region resets; after routing it has stayed positive.
