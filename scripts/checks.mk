@@ -8,7 +8,7 @@ CHECK_STA = sta -no_init -no_splash -exit
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
 CHECK_PART_LEF ?= build/layout/lira_part/lira_part.lef
 
-.PHONY: check-flat check-trunk check-em check-util check-four-state
+.PHONY: check-flat check-trunk check-em check-util check-four-state check-route
 
 # FLAT TIMING
 # Both netlists and every copy's parasitics from the last sign-off run of each level.
@@ -96,3 +96,18 @@ check-four-state: $(FOUR_STATE_PART_NETLIST) $(FOUR_STATE_TOP_NETLIST)
 	python3 scripts/four_state.py --level lira_acc --name netlist --netlist $(FOUR_STATE_TOP_NETLIST) \
 	  --netlist $(FOUR_STATE_PART_NETLIST) --out $(CHECKS)/four_state --run '$(FOUR_STATE_RUN)' || failed=1; \
 	exit $$failed
+
+# ROUTED LAYOUTS
+# Router violations, opens and constraints that match nothing come from the finish stage, the
+# last to route. Slack comes from the route stage's reports on extracted wires, the last that
+# the flow writes. The flow times the functional clock, so a miss at a corner is listed by a
+# pending row that covers LEVEL:slack:setup/func/CORNER (hold, recovery, removal and the
+# output checks alike), with the corner as sign-off names it.
+ROUTE_CHECK_LAYOUTS ?= lira_part=build/layout/lira_part lira_acc=build/layout/lira_acc
+ROUTE_CHECK_PENDING ?= signoff/pending
+ROUTE_CHECK_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C
+route_check = python3 scripts/route_check.py $(foreach level,$(1),--level $(level)) \
+	--messages tools/route_messages.txt --pending $(2) $(ROUTE_CHECK_CORNERS:%=--corner %)
+
+check-route:
+	$(call route_check,$(ROUTE_CHECK_LAYOUTS),$(ROUTE_CHECK_PENDING))

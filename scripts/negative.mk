@@ -3,7 +3,7 @@
 # non-zero and its log holds the lines that the break must cause, because a crash or a missing
 # file also exits non-zero.
 NEGATIVE = $(CHECKS)/negative
-NEGATIVE_ALL = floorplan util scan four-state trunk flat em
+NEGATIVE_ALL = floorplan util scan four-state trunk flat em route-drc route-slack route-pending
 NEGATIVE_CHECKS ?= $(NEGATIVE_ALL)
 NEGATIVE_THREADS = 4
 NEGATIVE_OPENROAD = $(CHECK_OPENROAD) -threads $(NEGATIVE_THREADS)
@@ -182,3 +182,69 @@ negative-em:
 	  python3 scripts/current_density.py --level lira_part=$(WORK)/signoff --out $(WORK); } \
 	  > $(WORK)/check.log 2>&1 || status=$$?; \
 	$(call negative_verdict,em,'^lira_part +VDD +[A-Za-z0-9]+ .* [0-9]+ over$$')
+
+# ROUTED LAYOUTS
+# The partition's routed reports are copied. One run puts one router violation into the
+# finish stage's report and count. The other two give the worst functional setup path at the
+# slow corner -0.05 ns, once with the real pending list, which must fail, and once with a
+# copy that lists the miss, which must pass.
+NEGATIVE_ROUTE_LAYOUT ?= build/layout/lira_part
+NEGATIVE_ROUTE_LOGS = finish.log route.log route_summary.rpt route_timing.rpt
+NEGATIVE_ROUTE_FILES = $(NEGATIVE_ROUTE_LOGS) finish_drc.rpt
+NEGATIVE_ROUTE_DRC = tests/cases/route_drc_one_violation.rpt
+NEGATIVE_ROUTE_ITEM = lira_part:slack:setup/func/slow_1p08V_125C
+
+# A clean layout's DRC report is empty, so only that file may be.
+negative_route_copy = $(call negative_inputs,$(1),$(NEGATIVE_ROUTE_LOGS:%=$(NEGATIVE_ROUTE_LAYOUT)/%)) && \
+	if [ ! -f $(NEGATIVE_ROUTE_LAYOUT)/finish_drc.rpt ]; then \
+	  echo "negative $(1): missing input ($(NEGATIVE_ROUTE_LAYOUT)/finish_drc.rpt)"; exit 1; \
+	fi && \
+	mkdir -p $(WORK)/good $(WORK)/lira_part && \
+	cp $(NEGATIVE_ROUTE_FILES:%=$(NEGATIVE_ROUTE_LAYOUT)/%) $(WORK)/good/ && \
+	cp $(NEGATIVE_ROUTE_FILES:%=$(NEGATIVE_ROUTE_LAYOUT)/%) $(WORK)/lira_part/
+
+# $(call negative_route_slack,CHECK) rewrites the first core_clk setup path and the summary.
+negative_route_slack = awk '/^Path Group: core_clk/ {group = 1} /^Path Type: max/ && group {late = 1} \
+	  late && !done && /slack \(MET\)$$/ {sub(/-?[0-9]+\.[0-9]+ +slack \(MET\)/, "-0.050   slack (VIOLATED)"); done = 1} \
+	  /^Startpoint:/ {group = 0; late = 0} {print}' $(WORK)/good/route_timing.rpt > $(WORK)/lira_part/route_timing.rpt && \
+	sed -E -e 's/^worst slack max .*/worst slack max -0.05/' -e 's/^tns max .*/tns max -0.05/' \
+	  $(WORK)/good/route_summary.rpt > $(WORK)/lira_part/route_summary.rpt && \
+	$(call negative_changed,$(1),$(WORK)/good/route_timing.rpt,$(WORK)/lira_part/route_timing.rpt) && \
+	$(call negative_changed,$(1),$(WORK)/good/route_summary.rpt,$(WORK)/lira_part/route_summary.rpt)
+
+negative-route-drc:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_route_copy,route-drc)
+	@$(call negative_inputs,route-drc,$(NEGATIVE_ROUTE_DRC))
+	@cp $(NEGATIVE_ROUTE_DRC) $(WORK)/lira_part/finish_drc.rpt
+	@sed -E 's/^finish: 0 router violations$$/finish: 1 router violations/' \
+	  $(WORK)/good/finish.log > $(WORK)/lira_part/finish.log
+	@$(call negative_changed,route-drc,$(WORK)/good/finish.log,$(WORK)/lira_part/finish.log)
+	@status=0; \
+	$(call route_check,lira_part=$(WORK)/lira_part,$(ROUTE_CHECK_PENDING)) > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,route-drc,'^MISS: lira_part: the finish stage ends with 1 router violations$$' \
+	  '^MISS: lira_part: finish_drc.rpt lists 1 router violations$$')
+
+negative-route-slack:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_route_copy,route-slack)
+	@$(call negative_route_slack,route-slack)
+	@status=0; \
+	$(call route_check,lira_part=$(WORK)/lira_part,$(ROUTE_CHECK_PENDING)) > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,route-slack,'^MISS: $(NEGATIVE_ROUTE_ITEM) -0\.050 ns at .* not listed in pending$$')
+
+negative-route-pending:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_route_copy,route-pending)
+	@$(call negative_route_slack,route-pending)
+	@cp $(ROUTE_CHECK_PENDING) $(WORK)/pending
+	@echo "$(NEGATIVE_ROUTE_ITEM)  routed setup miss listed for this run" >> $(WORK)/pending
+	@status=0; \
+	$(call route_check,lira_part=$(WORK)/lira_part,$(WORK)/pending) > $(WORK)/check.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  echo "negative route-pending: FAILED ON A LISTED MISS (see $(WORK)/check.log)"; exit 1; \
+	fi; \
+	if ! line=$$(grep -m 1 -E '^$(NEGATIVE_ROUTE_ITEM) -0\.050 ns at .*, listed in pending$$' $(WORK)/check.log); then \
+	  echo "negative route-pending: passed without seeing the listed miss, see $(WORK)/check.log"; exit 1; \
+	fi; \
+	echo "negative route-pending: passed as expected ($$line)"

@@ -67,7 +67,7 @@ reason from a report, a review or a failing test.
 | Channels between partitions | 60 um | | 56.70 um | [doc/plan.rst](doc/plan.rst) |
 | Outline near 1.6:1 | | 2,887.20 x 510.30 um | 4,002.00 x 2,491.02 um (1.61:1) | [doc/plan.rst](doc/plan.rst) |
 | DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off of both levels |
-| Router violations | 0 | 0 | 0 | flow |
+| Router violations | 0 | 0 | 0 | `make check-route` |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 29 of 30, 15 of 20 (28 in the whole run, before the wider offset sweep) | `make check`, [runs/mutants.rst](runs/mutants.rst) |
 | Equivalence of the flow's last netlist | proved | proved | proved | `make equiv` |
 | Scan shift through every chain | no mismatch | 4 chains pass | 21 chains pass | `make scan-check` |
@@ -95,6 +95,7 @@ at both levels. Other targets:
 | `make equiv` | the last netlists of the flow against the RTL |
 | `make early` | early sign-off of each level's constraints on its placed layout |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
+| `make check-route` | both routed levels: router violations, opens, constraints that match nothing, and negative slack that `signoff/pending` does not list |
 | `make check-negative` | every own check on an input broken on purpose, passing only when each check fails |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the project's own checks |
 
