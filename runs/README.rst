@@ -7,7 +7,8 @@ it only ranks netlists. Area is that of the cells and macros, in um2.
 Layout rows give the flow's own timing at the stage named, except those at
 ``sign-off slack`` and ``sign-off``, which give the sign-off command's slack
 check or whole run on the routed layout. Overflow counts global-routing tracks over capacity, and the DRC count
-is the router's.
+is the router's. Rows at ``own timing`` give a timing session of our
+own on sign-off's netlist and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +206,22 @@ is the router's.
      - 
      - 0
      - 7,118,162
+   * - `flat_timing_arcs`_, ``lira_part`` alone, kit's Liberty (as the flat run)
+     - sign-off layout, own timing
+     - -0.253
+     - -5.89
+     - -0.007
+     - 
+     - 
+     - 997,189
+   * - `flat_timing_arcs`_, ``lira_part`` alone, platform's Liberty (as sign-off)
+     - sign-off layout, own timing
+     - 0.172
+     - 0
+     - 0.083
+     - 
+     - 
+     - 997,189
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -215,3 +232,4 @@ is the router's.
 .. _top_route: top_route.rst
 .. _top_signoff: top_signoff.rst
 .. _clock_trunk_eco: clock_trunk_eco.rst
+.. _flat_timing_arcs: flat_timing_arcs.rst
