@@ -114,8 +114,9 @@ worst path of the flat run. Slack moves by 0.5375 ns:
      - -0.5375
 
 Every cell arc on the launch side is slower with the kit's Liberty. On the
-capture clock the arcs are faster, the clock gate and the buffers after it most. The largest steps,
-from ``compare_paths.py`` (slew and delay, kit first)::
+capture clock the arcs are faster, the clock gate and the buffers after it
+most. The largest steps, from ``compare_paths.py`` (slew and delay, kit
+first)::
 
     launch  u_filter.g_lane[3].u_stage_b_gate.u_cell/GCLK  sg13g2_slgcp_1    0.3439  0.3035  0.3781  0.3488  +0.0293
     launch  u_filter.g_lane[3].group_sum[0][10]$_DFF_P_/Q  sg13g2_sdfrbpq_1  0.3692  0.3278  0.5745  0.5426  +0.0319
@@ -178,12 +179,13 @@ Here the clock gates act the other way: the launch gate ``u_stage_b_gate`` is
 The arc that differs
 --------------------
 
-The kit's revision 0.1.4 gives every input pin a capacitance range
-(``rise_capacitance_range (min, max)``). The platform's revision 0.1.3 gives
+The kit's revision 0.1.4 gives nearly every input pin a capacitance range
+(``rise_capacitance_range (min, max)``), 392 of the 412 pin edges with two
+different ends. The platform's revision 0.1.3 gives
 the same pins a range whose two ends are equal. OpenSTA loads each net with the
 larger end for late arrivals and the smaller for early ones. Over the 412 pin
 edges the low end lies a median 9.3% below the platform's value and the high
-end 8.9% above it. The input of ``sg13g2_inv_16``, the tree's main inverter,
+end 8.9% above it. The input of ``sg13g2_inv_16``, the clock trees' inverter,
 spans 0.031 to 0.048 pF, against 0.040 pF (fall) and 0.042 pF (rise) in the
 platform's.
 
@@ -215,8 +217,14 @@ The flat run with sign-off's Liberty
 ------------------------------------
 
 We ran a copy of ``scripts/flat_timing.tcl`` in ``build/arcs`` with one line
-changed, reading the standard cells from
-``$FLOW_HOME/platforms/ihp-sg13g2/lib``. In func it gives:
+changed, so that it reads the standard cells from
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``, at both corners in func::
+
+    SIGNOFF_MODE=func CORNER=slow TOP_OUT=build/signoff/lira_acc PART_OUT=build/signoff/lira_part \
+    TOP_SDC=constraints/lira_acc.sdc REPORT_DIR=build/arcs/flat \
+      sta -no_init -no_splash -threads 4 -exit build/arcs/flat_platform_library.tcl
+
+Against the flat run of ``make check-flat`` it gives:
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +278,8 @@ Margin for the partition
 With sign-off's Liberty in the flat run, the partition needs no margin: its
 filter paths meet at +0.253 ns and the worst hold is +0.083 ns. If the kit's
 Liberty is to be the reference, for the flat run and for sign-off alike, the
-partition falls short by these amounts, each copy alike:
+partition falls short by these amounts in each copy. Sign-off's settings have
+a Liberty key for each corner, which we did not try.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +315,8 @@ and 0.05 ns of extra hold. Two places can carry it:
 - or the flow keeps the platform's Liberty and repairs with ``setup_margin``
   0.6 ns instead of 0.3, and a routed hold margin of 0.1 ns.
 
-The first keeps the margin where the loads are, and the second raises every
+With the first, repair works on the loads that the kit's reading times, and
+no path gets margin it does not need. The second raises the target of every
 path, the SRAM capture paths at +0.172 ns among them.
 
 Not checked
