@@ -17,7 +17,11 @@ proc fail {message} {
 }
 
 # CORNER
+# Standard cells come from the flow platform's Liberty, which the layout flow repairs with and
+# sign-off times with. The kit's own copy is a later revision that gives input pins a range of
+# capacitance, and read here it moved the worst setup slack by half a nanosecond.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_libraries $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 switch $corner {
   slow {
     set cell_corner slow_1p08V_125C
@@ -35,7 +39,8 @@ set top_netlist $top_out/layout/final.v
 set part_netlist $part_out/layout/final.v
 set top_spef $top_out/parasitics/$cell_corner.spef
 set part_spef $part_out/parasitics/$cell_corner.spef
-foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
+foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc \
+    $cell_libraries/sg13g2_stdcell_$cell_corner.lib] {
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -43,7 +48,7 @@ foreach path [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
 
 # VIEWS AND NETLISTS
 # The partition is linked as its netlist, so no Liberty view of it is read.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $cell_libraries/sg13g2_stdcell_$cell_corner.lib
 foreach master {
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
