@@ -332,14 +332,16 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
-  set clock_pin ""
+  # The functional and the BIST clock pins of a port are driven together, so that both modes
+  # see the same delay. Arrivals are read at the first functional clock pin.
+  set clock_pins {}
   set captures {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL"} {
       continue
     }
     if {[$iterm isInputSignal] && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
-      set clock_pin $iterm
+      lappend clock_pins $iterm
     }
     if {[$iterm isOutputSignal]} {
       foreach pin [get_fanout -from [sta::db_to_sta_pin $iterm] -endpoints_only -flat] {
@@ -349,10 +351,26 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  set functional [lmap iterm $clock_pins {
+    expr {[regexp {^[A-Z]_CLK$} [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $functional] == 0} {
+    error "[$inst getName] has no functional clock pin on a net"
+  }
+  set clock_pin [lindex $functional 0]
+  set clock_pins [concat $functional [lmap iterm $clock_pins {
+    expr {$iterm in $functional ? [continue] : $iterm}
+  }]]
   set times [lmap pin $captures {get_property $pin arrival_max_rise}]
   set goal [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set start [arrival $clock_pin]
-  set pin $clock_pin
+  if {[arrival $clock_pin] < $goal - $balance_tolerance} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap iterm $clock_pins {sta::db_to_sta_pin $iterm}] \
+      -load_pins_on_diff_nets -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+    incr delay_count
+    estimate_parasitics -placement
+    set pin [[driver [$clock_pin getNet]] findITerm A]
+  }
   while {[arrival $clock_pin] < $goal - $balance_tolerance} {
     delay_pin $pin sg13g2_buf_2
     set pin [[driver [$pin getNet]] findITerm A]
