@@ -261,6 +261,25 @@ proc delay_pin {iterm cell} {
   estimate_parasitics -placement
 }
 
+# One delay buffer's step is about 0.1 to 0.2 ns, so the last buffer of a chain can overshoot
+# its goal by more than the tolerance. It takes the size whose arrival comes nearest the goal.
+set delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+proc fit_last_delay {inst measure goal} {
+  global delay_sizes
+  set best ""
+  foreach cell $delay_sizes {
+    replace_cell [$inst getName] $cell
+    estimate_parasitics -placement
+    set error [expr {abs([{*}$measure] - $goal)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell [$inst getName] $best
+  estimate_parasitics -placement
+}
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -318,9 +337,14 @@ proc balance {net} {
     }
     # Each new buffer goes in front of the last, so the chain grows towards the driver.
     set pin $iterm
+    set last ""
     while {[branch_arrival $iterm] < $target - $balance_tolerance} {
       delay_pin $pin sg13g2_buf_2
+      set last $pin
       set pin [[driver [$pin getNet]] findITerm A]
+    }
+    if {$last ne "" && [branch_arrival $iterm] > $target + $balance_tolerance} {
+      fit_last_delay [driver [$last getNet]] [list branch_arrival $iterm] $target
     }
   }
 }
@@ -364,6 +388,7 @@ foreach inst [$block getInsts] {
   set times [lmap pin $captures {get_property $pin arrival_max_rise}]
   set goal [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set start [arrival $clock_pin]
+  set pin ""
   if {[arrival $clock_pin] < $goal - $balance_tolerance} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap iterm $clock_pins {sta::db_to_sta_pin $iterm}] \
       -load_pins_on_diff_nets -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
@@ -374,6 +399,9 @@ foreach inst [$block getInsts] {
   while {[arrival $clock_pin] < $goal - $balance_tolerance} {
     delay_pin $pin sg13g2_buf_2
     set pin [[driver [$pin getNet]] findITerm A]
+  }
+  if {$pin ne "" && [arrival $clock_pin] > $goal + $balance_tolerance} {
+    fit_last_delay [$pin getInst] [list arrival $clock_pin] $goal
   }
 
   # An SRAM that ends later than its capture flops delays the clock gate in front of them, or
