@@ -9,14 +9,17 @@ SYNTH_COMMAND_FILES = tools/synth.tcl tools/tools.mk
 # SIMULATION
 SIM_THREADS = 4
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The macros are the testbench's models, which plant stuck-at bits around the PDK's cores.
 SIM_MODELS = \
 	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+	tb/sram/lira_sram_fault.sv \
+	tb/sram/lira_sram_fault_port.sv \
+	tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv \
+	tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv \
+	tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
 
 # $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate = poppy sim -f $(1) --top $(2) -DFUNCTIONAL -nospecify --threads $(SIM_THREADS) \
