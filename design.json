@@ -78,7 +78,8 @@
       "+test=clamps",
       "+test=ready_random",
       "+test=coefficients",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/plan.rst",

@@ -147,7 +147,7 @@ Ports
      - out
      - 1
      - core_clk
-     - BIST found a fault in some SRAM, valid with ``mbist_done``
+     - BIST found a fault in some SRAM, final once ``mbist_done`` is high
 
 Scan chain ``4p+k`` (``p`` from 0 to 3, ``k`` from 0 to 3) is chain ``k`` of
 partition ``u_part<p>``. Chains 16 to 19 are the top's own ``core_clk``
@@ -437,9 +437,44 @@ Memory BIST
 -----------
 
 While ``mbist_en`` is high, March C- runs on all 28 SRAMs in parallel at
-``core_clk`` speed. ``mbist_done`` rises within 3,000 cycles and stays high
-while ``mbist_en`` is high, and ``mbist_fail`` is valid with it. Lowering
-``mbist_en`` ends the test, and a core reset must follow.
+``core_clk`` speed, one operation per cycle: ascending w0, ascending r0 w1,
+ascending r1 w0, descending r0 w1, descending r1 w0 and ascending r0, so an
+SRAM of ``N`` words takes ``10N`` cycles. The four delay SRAMs run in step as
+one 128-bit memory. Every read is compared three edges after its issue, after
+the SRAM's capture flop.
+
+Edges are counted from edge 1, the first rising edge of ``core_clk`` at which
+``mbist_en`` is high. An output rises at edge ``n`` when it is low before that
+edge and high after it. The run ends on the 256-word sum SRAMs, whose engines
+start at edge 4 behind the top's test register and the partition's input
+register. Their last compare is at edge 2,566, and the partition's result
+register and the top's input and result registers follow. ``mbist_fail`` of a
+partition is registered together with its ``mbist_done``, so a fault in a
+partition's SRAM shows only at the end. The delay SRAMs' engine starts at edge
+2, and its fault reaches ``mbist_fail`` through the top's result register
+alone, at the first wrong read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Edge
+   * - ``mbist_done`` rises, with or without a fault
+     - 2,569
+   * - ``mbist_fail`` rises, fault in a coefficient or sum SRAM
+     - 2,569
+   * - ``mbist_fail`` rises, a bit at address ``a`` of a delay SRAM reads 1 where 0 was written
+     - 262 + 2\ ``a``
+   * - ``mbist_fail`` rises, a bit at address ``a`` of a delay SRAM reads 0 where 1 was written, and never 1 where 0 was written
+     - 774 + 2\ ``a``
+
+Both outputs then stay high while ``mbist_en`` is high. Without a fault
+``mbist_fail`` stays low. Lowering ``mbist_en`` ends the test, and both outputs
+are low by the seventh edge at which ``mbist_en`` is low. Once ``mbist_en``
+has been low for seven edges a new run may start with no core reset between,
+and it keeps to the same edges. A run overwrites every SRAM, so a core reset
+must follow before functional use.
 
 Latency of the estimate
 -----------------------

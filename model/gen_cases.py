@@ -14,7 +14,24 @@ from lira_model import (BASELINE, BINS, CENTROID, CLAMPED, COEF_BASE, COMMIT, CT
 from script import FULL, Script, render, run_variants
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MBIST_LIMIT = 3000   # cycles from mbist_en to mbist_done
+
+# MEMORY BIST
+# Edges of core_clk counted from the first that samples mbist_en high, as the interface gives them
+MBIST_LIMIT = 3000
+BIST_END = 2569
+BIST_GAP = 7         # cycles of mbist_en low before a run that follows another
+FAULT_KINDS = {"coef": 1, "sum": 2, "delay": 3}
+
+
+def delay_fault_edge(address, value):
+    """A delay SRAM bit stuck at 1 fails the r0 of the first ascending element, one stuck at 0
+    the r1 of the second."""
+    return (262 if value else 774) + 2 * address
+
+
+def sram_fault(kind, macro, address, bit, value, partition=0):
+    return value << 32 | bit << 24 | address << 16 | macro << 8 | partition << 4 | FAULT_KINDS[kind]
+
 
 # COEFFICIENTS
 
@@ -790,7 +807,7 @@ def mbist():
     rng = random.Random(0x100B)
     script = Script("mbist")
     script.wait_ready()
-    script.mbist(MBIST_LIMIT, 0, hold=200)
+    script.mbist(MBIST_LIMIT, BIST_END, hold=200)
     script.core_reset(8)
     opening(script, STRESS_BANK)
     transient(script, rng, dense(rng))
@@ -813,8 +830,33 @@ def mbist():
     return script
 
 
+def mbist_faults():
+    """One stuck-at bit at a time in each kind of SRAM, runs back to back with no core reset."""
+    script = Script("mbist_faults")
+    script.wait_ready()
+
+    # A partition bit stuck at 0 shows only to the r1 reads, so an engine that skips them misses it
+    runs = [
+        (sram_fault("coef", 0, 37, 21, 0, partition=0), BIST_END),
+        (sram_fault("sum", 0, 200, 50, 0, partition=1), BIST_END),
+        (sram_fault("delay", 2, 93, 14, 1), delay_fault_edge(93, 1)),
+        (sram_fault("delay", 1, 5, 30, 0), delay_fault_edge(5, 0)),
+        (0, None),
+    ]
+    for number, (fault, fail) in enumerate(runs):
+        if number:
+            script.cycles(BIST_GAP)
+        script.mbist(MBIST_LIMIT, BIST_END, hold=20, fail=fail, fault=fault)
+
+    script.core_reset(8)
+    script.wait_ready()
+    script.read(SPECTRA, expect=0)
+    script.end()
+    return script
+
+
 SCENARIOS = [workload, offset_sweep, push_gaps, closing, core_reset, reg_reset, peaks, clamps,
-             ready_random, coefficients, mbist]
+             ready_random, coefficients, mbist, mbist_faults]
 
 
 # CHECKS ON THE STIMULUS

@@ -125,8 +125,13 @@ class Script:
     def reg_reset(self, cycles):
         self._add("REG_RESET", arg=cycles)
 
-    def mbist(self, timeout, fail=0, hold=0):
-        self._add("MBIST", arg=timeout, value=hold << 32 | fail)
+    def mbist(self, timeout, done, hold=0, fail=None, fault=0):
+        """fail is the edge at which mbist_fail rises, None for a pass; fault is the bench's packed
+        SRAM fault, 0 for none."""
+        value = fault << 80 | done << 48 | hold << 32
+        if fail is not None:
+            value |= fail << 64 | 1
+        self._add("MBIST", arg=timeout, value=value)
 
     def test_mode(self, on):
         self._add("TEST_MODE", arg=int(on))
@@ -298,7 +303,7 @@ class Runner:
                 if timing.mbist_cycles > command.arg:
                     raise ScenarioError(f"command {index} allows too few cycles for memory BIST")
                 model.mbist()
-                self.advance(timing.mbist_cycles + (command.value >> 32))
+                self.advance(timing.mbist_cycles + (command.value >> 32 & 0xFFFF))
             elif name == "END":
                 if self.outstanding is not None:
                     raise ScenarioError("the scenario ends with an access outstanding")

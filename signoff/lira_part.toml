@@ -35,13 +35,22 @@ load_ff = 20.0
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram/lira_sram_fault.sv", "tb/sram/lira_sram_fault_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram/lira_sram_fault.sv", "tb/sram/lira_sram_fault_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # The top's delay buffer SRAM, for the bench that tests the partition in place
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram/lira_sram_fault.sv", "tb/sram/lira_sram_fault_port.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # SCAN
 [[inserted]]
@@ -49,12 +58,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place; the RTL ties scan_out low"
-
-# COVERAGE
-[[coverage.exclude]]
-module = "lira_march"
-text = ["bist_rdata != {DATA_WIDTH{check_value"]
-reason = "a read mismatch needs a faulty SRAM, and no input at the ports can make a fault-free SRAM return wrong data"
 
 # POWER
 # The dense part of the workload: back-to-back pushes of full-scale samples with evt_in toggling

@@ -457,6 +457,61 @@ module lira_acc_tb;
     if (watchdog_cycles != 0 && cycle > watchdog_cycles)
       fail($sformatf("watchdog: %0d core cycles passed at command %0d", watchdog_cycles, script_index));
 
+  // SRAM FAULTS
+  // The SRAM models enrol their instance paths. A fault names its SRAM by kind, partition and
+  // macro, and exactly one enrolled path must hold both names below, in RTL and in netlists.
+  localparam logic [3:0] FAULT_NONE  = 4'd0;
+  localparam logic [3:0] FAULT_COEF  = 4'd1;
+  localparam logic [3:0] FAULT_SUM   = 4'd2;
+  localparam logic [3:0] FAULT_DELAY = 4'd3;
+
+  function automatic bit holds(input string path, input string name);
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // {value, bit, address, 4'b0, macro, partition, kind}
+  task automatic plant_fault(input logic [32:0] fault);
+    string block;
+    string macro;
+    int    found;
+
+    lira_sram_fault::target = -1;
+    case (fault[3:0])
+      FAULT_NONE:  return;
+      FAULT_COEF:  begin
+        block = $sformatf("u_part%0d", fault[7:4]);
+        macro = $sformatf("u_coef%0d", fault[11:8]);
+      end
+      FAULT_SUM:   begin
+        block = $sformatf("u_part%0d", fault[7:4]);
+        macro = $sformatf("u_accum_p%0d_%s", fault[11:9], fault[8] ? "o" : "e");
+      end
+      FAULT_DELAY: begin
+        block = "u_delay_buffer";
+        macro = $sformatf("g_sram[%0d]", fault[11:8]);
+      end
+      default: fail($sformatf("unknown SRAM fault kind %0d, command %0d", fault[3:0], script_index));
+    endcase
+
+    found = 0;
+    foreach (lira_sram_fault::paths[i])
+      if (holds(lira_sram_fault::paths[i], block) && holds(lira_sram_fault::paths[i], macro)) begin
+        lira_sram_fault::target = i;
+        found++;
+      end
+    if (found != 1)
+      fail($sformatf("%0d SRAM models match %s and %s of %0d enrolled, command %0d", found, block, macro,
+                     lira_sram_fault::paths.size(), script_index));
+    lira_sram_fault::address = fault[23:16];
+    lira_sram_fault::bit_index = fault[31:24];
+    lira_sram_fault::value = fault[32];
+    $display("fault: bit %0d of address %0d stuck at %b in %s", fault[31:24], fault[23:16], fault[32],
+             lira_sram_fault::paths[lira_sram_fault::target]);
+  endtask
+
   // COMMAND INTERPRETER
   logic [159:0]    script[SCRIPT_DEPTH];
   bit              mark_open = 1'b0;
@@ -548,6 +603,9 @@ module lira_acc_tb;
     reg_request_t    request;
     int unsigned     ticket;
     longint unsigned start;
+    longint unsigned elapsed;
+    longint unsigned done_edge;
+    longint unsigned fail_edge;
     int unsigned     beats_before;
     int unsigned     target;
 
@@ -740,25 +798,30 @@ module lira_acc_tb;
         core_rst_n <= 1'b1;
       end
 
+      // Both outputs are checked in every cycle of the run: mbist_done rises exactly at the
+      // stated edge, and mbist_fail at its own edge when a fault is expected.
       OP_MBIST: begin
         align_core();
         drive_zeros();
+        done_edge = 64'(data[63:48]);
+        fail_edge = 64'(data[79:64]);
+        if (done_edge == 0 || done_edge > 64'(arg))
+          fail($sformatf("BIST end %0d outside 1 to %0d, command %0d", done_edge, arg, script_index));
+        plant_fault(data[112:80]);
         mbist_en <= 1'b1;
         start = cycle;
         do begin
           @(negedge core_clk);
-          if (cycle - start > 64'(arg))
-            fail($sformatf("mbist_done not high within %0d cycles, command %0d", arg, script_index));
-        end while (mbist_done !== 1'b1);
-        if (mbist_fail !== data[0])
-          fail($sformatf("mbist_fail is %b, expected %b, command %0d", mbist_fail, data[0], script_index));
-        repeat (data[47:32]) begin
-          @(negedge core_clk);
-          if (mbist_done !== 1'b1 || mbist_fail !== data[0])
-            fail($sformatf("mbist_done %b, mbist_fail %b with mbist_en still high in cycle %0d, command %0d",
-                           mbist_done, mbist_fail, cycle, script_index));
-        end
+          elapsed = cycle - start;
+          if (mbist_done !== (elapsed >= done_edge))
+            fail($sformatf("mbist_done %b at edge %0d of the BIST run, expected to rise at edge %0d, command %0d",
+                           mbist_done, elapsed, done_edge, script_index));
+          if (mbist_fail !== (data[0] && elapsed >= fail_edge))
+            fail($sformatf("mbist_fail %b at edge %0d of the BIST run, expected %s, command %0d", mbist_fail,
+                           elapsed, data[0] ? $sformatf("to rise at edge %0d", fail_edge) : "low", script_index));
+        end while (elapsed < done_edge + 64'(data[47:32]));
         mbist_en <= 1'b0;
+        lira_sram_fault::target = -1;
       end
 
       OP_MARK: begin
