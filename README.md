@@ -47,7 +47,8 @@ Known weaknesses of the checks, found while running them:
   strip's region resets; after routing it has stayed positive.
 
 RTL freeze: commit 591c5c4. Line and branch coverage is 100% at both levels
-outside the March engine's mismatch branch. From here an RTL change needs a
+with nothing excluded, since the bench plants stuck-at faults in the SRAMs for
+the memory BIST ([runs/memory_bist.rst](runs/memory_bist.rst)). From here an RTL change needs a
 reason from a report, a review or a failing test.
 
 | Target | Limit | `lira_part` | `lira_acc` | Source |
@@ -68,7 +69,7 @@ reason from a report, a review or a failing test.
 | Outline near 1.6:1 | | 2,887.20 x 510.30 um | 4,002.00 x 2,491.02 um (1.61:1) | [doc/plan.rst](doc/plan.rst) |
 | DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off of both levels |
 | Router violations | 0 | 0 | 0 | flow |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 29 of 30, 15 of 20 (28 in the whole run, before the wider offset sweep) | `make check`, [runs/mutants.rst](runs/mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 30 of 30, 17 of 20 | `make check`, [runs/mutants.rst](runs/mutants.rst) |
 | Equivalence of the flow's last netlist | proved | proved | proved | `make equiv` |
 | Scan shift through every chain | no mismatch | 4 chains pass | 21 chains pass | `make scan-check` |
 
@@ -87,7 +88,7 @@ at both levels. Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make sim` | the eleven bench runs in the simulator |
+| `make sim` | the twelve bench runs in the simulator |
 | `make cases` | the bench scenarios, from the reference model |
 | `make synth-part synth-top` | the synthesized netlists |
 | `make flow` | floorplan, power grid and placement of both levels |
