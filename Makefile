@@ -108,7 +108,8 @@ flow floorplan-check:
 endif
 
 # Every level from the sources to GDS, the whole sign-off of each, then the project's own
-# checks on what sign-off wrote. A failure stops nothing until the end.
+# checks on what sign-off wrote. A failure stops nothing until the end. The run records its
+# figures in runs/signoff.csv, which is committed with the run's summaries.
 OWN_CHECKS = check-flat check-trunk check-em check-util scan-check check-four-state check-route check-negative
 FINAL_NETLISTS = FOUR_STATE_PART_NETLIST=build/layout/lira_part/final.v \
 	FOUR_STATE_TOP_NETLIST=build/layout/lira_acc/final.v \
@@ -117,7 +118,7 @@ FINAL_NETLISTS = FOUR_STATE_PART_NETLIST=build/layout/lira_part/final.v \
 signoff: all
 	$(MAKE) finish-part views-part finish-top
 	failed=0; \
-	$(SIGNOFF) signoff/lira_part.toml || failed=1; \
-	$(SIGNOFF) signoff/lira_acc.toml || failed=1; \
+	$(SIGNOFF) --record signoff/lira_part.toml || failed=1; \
+	$(SIGNOFF) --record signoff/lira_acc.toml || failed=1; \
 	$(MAKE) -k equiv $(OWN_CHECKS) $(FINAL_NETLISTS) || failed=1; \
 	exit $$failed
