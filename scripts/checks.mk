@@ -8,7 +8,7 @@ CHECK_STA = sta -no_init -no_splash -exit
 CHECK_OPENROAD = openroad -no_init -no_splash -exit
 CHECK_PART_LEF ?= build/layout/lira_part/lira_part.lef
 
-.PHONY: check-flat check-trunk check-em check-util check-four-state
+.PHONY: check-flat check-trunk check-em check-util check-four-state partition-feed
 
 # FLAT TIMING
 # Both netlists and every copy's parasitics from the last sign-off run of each level.
@@ -58,6 +58,20 @@ check-em:
 	python3 scripts/current_density.py --level lira_part=$(CHECK_PART_OUT) \
 	  --level lira_acc=$(CHECK_TOP_OUT) --out $(CHECKS)/em || failed=1; \
 	exit $$failed
+
+# PARTITION FEED
+# Sign-off feeds the partition's ir run at the top's TopVia2 cuts over it. The points are read
+# from the top's grid and the committed file is rewritten only when they change.
+FEED_TOP_DEF ?= build/layout/lira_acc/pdn.def
+FEED_FILE = signoff/lira_part.feed.toml
+
+partition-feed: $(FEED_TOP_DEF) $(CHECK_PART_LEF)
+	mkdir -p build/feed
+	DEF=$(FEED_TOP_DEF) BLOCK_LEF=$(CHECK_PART_LEF) OUT=build/feed/lira_part.feed.toml $(CHECK_OPENROAD) \
+	  scripts/partition_feed.tcl > build/feed/partition_feed.log 2>&1 || { tail -n 3 build/feed/partition_feed.log; exit 1; }
+	grep '^partition feed' build/feed/partition_feed.log
+	if cmp -s build/feed/lira_part.feed.toml $(FEED_FILE); then echo "$(FEED_FILE) is up to date"; \
+	else cp build/feed/lira_part.feed.toml $(FEED_FILE); echo "$(FEED_FILE) rewritten"; fi
 
 # UTILIZATION
 # The partition is planned at 62% before placement and held to 72% once placed, as in its

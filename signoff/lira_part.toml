@@ -1,4 +1,4 @@
-include = "signoff/lira_part.limits.toml"
+include = ["signoff/lira_part.limits.toml", "signoff/lira_part.feed.toml"]
 design = "designs/lira_part.json"
 
 [files]
