@@ -51,6 +51,7 @@ set supply_strap {TopMetal1 6.0 30.0 -}         ;# offset taken from the partiti
 set rail_via_columns 3
 set sram_strap {}
 set top_strap {TopMetal2 8.0}
+set lateral_tie {Metal5 2.0 15.12 1.89}         ;# layer, width, pitch, offset: every fourth row
 
 # Each margin holds one net on TopMetal2 along the die's edge and the other on TopMetal1
 # nearer the core, so no strap crosses a bus of the other net on its own layer. Straps of the

@@ -53,6 +53,16 @@ if {$level eq "lira_part"} {
 # Three cuts a rail keep the stacks narrow, so that they block few Metal2 and Metal4 tracks.
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $rail_via_columns
 
+# LATERAL TIES
+# Every supply strap above Metal1 runs north-south, so without these the rails alone carry
+# current between neighbouring straps. The ties lie midway between two rails, clear of the
+# rails' via stacks, and join every TopMetal1 strap of their net that they cross.
+if {[info exists lateral_tie]} {
+  lassign $lateral_tie tie_layer tie_width tie_pitch tie_offset
+  add_pdn_stripe -grid core -layer $tie_layer -width $tie_width -pitch $tie_pitch -offset $tie_offset
+  add_pdn_connect -grid core -layers [list $tie_layer $strap_layer]
+}
+
 # The top's TopMetal2 straps run north-south over the TopMetal1 straps, against the layer's
 # preferred direction, so the layer is turned for the grid and turned back after it.
 set top_layer ""
