@@ -474,6 +474,14 @@ a bus of the other net on its own layer. The top's supply pins are five taps
 per rail, three north and two south, 60 um wide. They stand west of even
 spacing because the west column draws the most current.
 
+Every strap above the rails runs north-south, so the top also has Metal5 ties
+of 2 um running east-west. Each lies midway between two rails, clear of the
+rails' via stacks, one for each net every fourth row (15.12 um), and joins
+every TopMetal1 strap of its net that it crosses. Without them only the Metal1
+rails carry current between neighbouring straps, and in the west column that
+current took rails beyond the current density limit. The ties stop at the
+partitions.
+
 The power-grid load is 1.25 times the power of a dense full-scale transient
 with ``evt_in`` toggling. Static drop is linear in that load, so the 2% limit at
 1.25 times is 1.6% at the workload's power. We give 1.12% to the top and 0.48%
@@ -482,3 +490,26 @@ across the die while a partition is fed along the whole length of its
 TopMetal1 pins. Current density on every wire and via, at 1.25 times the
 workload's currents, must stay under 0.42 of the LEF DC limit (70% after the
 0.6 derate).
+
+Each level's analysis covers one part of the path from a tap to a rail, and
+the two drops add:
+
+- The top's analysis begins at the five taps of each net and takes in the
+  margin buses, the TopMetal1 and TopMetal2 straps, the Metal5 ties, the top's
+  own rails and the TopVia2 cuts over each partition. It ends on the
+  partition's TopMetal1 pins, where the abstract draws the partition's
+  current.
+- The partition's analysis begins at the top's TopVia2 cuts over it, on its
+  TopMetal1 straps, and takes in those straps, the TopVia1 stacks, the Metal5
+  straps and the Metal1 rails. ``scripts/partition_feed.tcl`` reads the cuts
+  from the top's grid and writes them as sign-off's feed points into
+  ``signoff/lira_part.feed.toml`` (``make partition-feed``). Sign-off holds a
+  square of the strap's width at each point. The script fails unless all four
+  copies have the same cuts.
+
+The top joins each partition strap over 508.5 um of its 510.3 um, so the fed
+squares cover nearly the whole strap and almost no current runs along the
+straps in the partition's analysis. The top's analysis counts the current
+along the partition's TopMetal1 pins as the abstract gives them. The top's
+worst drop and the partition's worst drop must add to at most 1.6% at the
+workload's power, which is 2% at 1.25 times.
