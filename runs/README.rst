@@ -205,6 +205,14 @@ is the router's.
      - 
      - 0
      - 7,118,162
+   * - `current_density`_, ``lira_acc``, Metal5 ties in the grid
+     - detailed route
+     - 0.35
+     - 0
+     - 0.05
+     - 1
+     - 0
+     - 7,128,406
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -215,3 +223,4 @@ is the router's.
 .. _top_route: top_route.rst
 .. _top_signoff: top_signoff.rst
 .. _clock_trunk_eco: clock_trunk_eco.rst
+.. _current_density: current_density.rst

@@ -1,0 +1,134 @@
+Current density at the top's rails and the partition feed
+==========================================================
+
+``scripts/current_density.py`` on both levels' whole sign-off runs of the
+layouts of commit 4381a69 found 70 Metal1 rail segments of the top above 0.42
+of the LEF DC limit at 1.25 times the workload: 1.58 times it on VDD (31
+segments) and 1.57 on VSS (39). Every other layer and via of both levels was
+within it. The same runs fed the partition at its whole TopMetal1 pin shapes,
+so its TopMetal1 straps carried no current in the partition's analysis.
+
+Cause
+-----
+
+The map put the worst segments in the west column, for example VDD at
+(277.4, 990.1) between the two SRAM pairs, and VSS at (456.1, 971.3). The cells
+there draw little: the largest cell on that rail within 20 um of the VDD
+segment is an ``sg13g2_xnor2_1`` of 0.42 uW, and the rail's stacks at x = 276
+and 306 take 15 and 26 uA at the workload. The rail current comes from one
+strap and goes to the next. Every supply strap of the top above Metal1 ran north-south (TopMetal1, and
+TopMetal2 turned for the grid), so the Metal1 rails were the only east-west
+conductors between the margin buses. Wherever neighbouring straps stood at
+different voltages, as in the column's densest logic between and beside the
+SRAMs, the rails carried the difference.
+
+Fix
+---
+
+The top's grid now has Metal5 ties of 2 um running east-west, midway between
+two rails, one for each net every fourth row (15.12 um), each joined to every
+TopMetal1 strap of its net that it crosses (``lateral_tie`` in
+``flow/lira_acc.tcl``, commit 01a32e0). They carry the lateral current above
+the rails. The ties take 22% of the top's Metal5 routing resource, where
+global routing used only 7% before.
+
+Before the flow was run, the ties were tried in the solver alone, added to the
+old layout's database with TopVia1 arrays of three cuts instead of the grid's
+six.
+VDD fell from 1.58 to 1.10 and VSS from 1.57 to 1.52, with 8 segments left over,
+all of them at the east end of the middle channel except one.
+
+The partition's ir run is fed at the top's TopVia2 cuts over it:
+``scripts/partition_feed.tcl`` reads them from the top's grid
+(``make partition-feed``) into ``signoff/lira_part.feed.toml`` (commit
+bca7a90). It fails when the layout has no supply net, and when one copy's cuts
+differ from the others' (both were tried, on the floorplan's DEF and on a copy
+of the grid with one array over ``u_part3`` changed).
+
+Runs
+----
+
+- Top: ``make finish-top`` with the ties, then
+  ``signoff run -j 4 signoff/lira_acc.toml --only ir --out build/so-top-ir``
+  (PASS, 958 s).
+- Partition: ``signoff run -j 4 signoff/lira_part.toml --only ir --out
+  build/so-part-ir`` on the partition's layout of 4381a69 with the feed (PASS,
+  602 s).
+- ``scripts/current_density.py --level lira_part=build/so-part-ir --level
+  lira_acc=build/so-top-ir --out build/em-after``, with the supply shapes of
+  both runs' layouts, which fails::
+
+    lira_part  VDD  TopMetal1     7980     0.000     0.000   6.300 mA/um       0.00  241.7 395.7          ok
+    lira_acc   VDD  Metal1      728681     0.183     0.704   0.420 mA/um       1.68  864.6 1224.5         44 over
+    lira_acc   VDD  Metal5       11876     0.672     0.336   0.840 mA/um       0.40  860.2 693.6          ok
+    lira_acc   VSS  Metal1      880757     0.270     0.965   0.420 mA/um       2.30  817.2 1243.6         46 over
+    lira_acc   VSS  Metal5       12785     1.152     0.576   0.840 mA/um       0.69  845.2 701.2          ok
+    lira_acc   VSS  static drop 8.42 mV, 0.70% of 1.2 V (sign-off judges it at its own load)
+    current density FAIL: 2 misses or unreadable inputs
+
+The top's flow placed and routed again on the new grid: global routing ended
+at one track of overflow as before, the router at 0 violations, and the routed
+timing at +0.35 ns setup (before +0.13) and +0.05 ns hold (before +0.10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Layout of 4381a69
+     - New layout, ties left out
+     - New layout, ties
+   * - Top Metal1, VDD, of limit
+     - 1.58 (31 over)
+     - 2.04 (98 over)
+     - 1.68 (44 over)
+   * - Top Metal1, VSS, of limit
+     - 1.57 (39 over)
+     - 3.06 (213 over)
+     - 2.30 (46 over)
+   * - Top Metal5, worst net, of limit
+     - 0.05
+     -
+     - 0.69
+   * - Top drop, VDD / VSS
+     - 0.660% / 0.726%
+     - 0.60% / 0.69%
+     - 0.513% / 0.561%
+   * - Partition drop, VDD / VSS
+     - 0.138% / 0.105% (pins)
+     -
+     - 0.138% / 0.105% (TopVia2 cuts)
+   * - Partition TopMetal1, of limit
+     - 0.00
+     -
+     - 0.00
+
+The middle column was taken in the solver alone, with the ties removed from
+the new layout's database, to tell the effect of the ties from that of the new
+placement. The drops add to 0.699% at most (0.561% and 0.138%), within 1.6% at
+the workload's power.
+
+What is still open
+------------------
+
+- The current density check fails. On the new layout the west column keeps
+  three segments just over the limit (at most 1.08, VSS at (216.6, 986.4)),
+  and the ends of the middle channel are well over: the west end beside
+  ``clock_spine`` and the clock tree's buffers (VSS 2.30 in a pin of
+  ``clock_spine`` at (817.2, 1243.6), and 0.29 mA on a rail at x = 946), and
+  the east end beside the branch's last buffers (VSS 1.40). The channel's
+  rows have TopMetal1 straps only 50 um long between the partitions, and the
+  next step is a closer stack pitch in those rows or keeping cells off the
+  channel's ends. Neither was tried.
+- Most segments over the limit lie in cells' pin shapes, where the solver's
+  current table does not always balance: on the layout of 4381a69, 0.153 mA
+  reaches the node at (271.81, 990.36) on VDD, whose only other segment
+  carries 0.05 uA. We could not tell whether these figures are real, so they
+  stand as found.
+- The partition is fed over 508.5 um of each 510.3 um strap, because the top
+  joins the straps along their length. Its TopMetal1 straps carry almost no
+  current in its analysis, which is what the top's grid makes of them. The
+  top's analysis does count current along the partition's TopMetal1 pins, at
+  most 1.7 mA on a 6 um pin (0.05 of the limit).
+- No whole sign-off run was made on the new top layout. DRC, LVS, antenna and
+  slack are unchecked on it.
