@@ -116,7 +116,7 @@ FINAL_NETLISTS = FOUR_STATE_PART_NETLIST=build/layout/lira_part/final.v \
 	EQUIV_PART_NETLIST=build/layout/lira_part/final.v EQUIV_TOP_NETLIST=build/layout/lira_acc/final.v
 
 signoff: all
-	$(MAKE) finish-part views-part finish-top
+	$(MAKE) finish-part views-part finish-top partition-feed
 	failed=0; \
 	$(SIGNOFF) --record signoff/lira_part.toml || failed=1; \
 	$(SIGNOFF) --record signoff/lira_acc.toml || failed=1; \
