@@ -222,6 +222,14 @@ own on sign-off's netlist and parasitics.
      - 
      - 
      - 997,189
+   * - `current_density`_, ``lira_acc``, Metal5 ties in the grid
+     - detailed route
+     - 0.35
+     - 0
+     - 0.05
+     - 1
+     - 0
+     - 7,128,406
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -233,3 +241,4 @@ own on sign-off's netlist and parasitics.
 .. _top_signoff: top_signoff.rst
 .. _clock_trunk_eco: clock_trunk_eco.rst
 .. _flat_timing_arcs: flat_timing_arcs.rst
+.. _current_density: current_density.rst
