@@ -230,6 +230,38 @@ own on sign-off's netlist and parasitics.
      - 1
      - 0
      - 7,128,406
+   * - `clock_balance`_, ``lira_part``, both SRAM clock pins on the chain
+     - detailed route
+     - 0.09
+     - 0
+     - 0.10
+     - 
+     - 0
+     - 
+   * - `clock_balance`_, ``lira_part``, fitted chains
+     - detailed route
+     - 0.21
+     - 0
+     - 0.10
+     - 
+     - 0
+     - 
+   * - `clock_balance`_, ``lira_acc``, both SRAM clock pins on the chain
+     - detailed route
+     - 0.07
+     - 0
+     - 0.09
+     - 
+     - 0
+     - 
+   * - `clock_balance`_, ``lira_acc``, fitted chains
+     - detailed route
+     - 0.20
+     - 0
+     - 0.09
+     - 
+     - 0
+     - 
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -242,3 +274,4 @@ own on sign-off's netlist and parasitics.
 .. _clock_trunk_eco: clock_trunk_eco.rst
 .. _flat_timing_arcs: flat_timing_arcs.rst
 .. _current_density: current_density.rst
+.. _clock_balance: clock_balance.rst
