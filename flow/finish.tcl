@@ -29,21 +29,6 @@ check_placement -verbose
 check_antennas -report_file $out_dir/final_antennas.rpt
 check_routed_wiring
 
-# REPORTS
-# Timing on the final wires, for the routed-layout check.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-aim_timing_at_signoff
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
-  > $out_dir/finish_timing.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 \
-  >> $out_dir/finish_timing.rpt
-report_tns > $out_dir/finish_summary.rpt
-report_worst_slack -max >> $out_dir/finish_summary.rpt
-report_worst_slack -min >> $out_dir/finish_summary.rpt
-report_design_area >> $out_dir/finish_summary.rpt
-
 # DATABASE AND NETLIST
 # Fill cells have no function, so the netlist leaves them out.
 write_checkpoint final

@@ -89,7 +89,7 @@ $(PART_LAYOUT)/route.odb $(PART_LAYOUT)/route.def &: \
 
 $(PART_LAYOUT)/final.odb $(PART_LAYOUT)/final.def $(PART_LAYOUT)/final.v $(PART_LAYOUT)/final.gds &: \
 		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/trunk_taper.tcl flow/stream.py flow/lira_part.tcl $(PART_LAYOUT)/route.odb $(PART_SDC))
-	$(call layout_stage,$(PART_SETTINGS),finish,$(REPAIR_CORNERS))
+	$(call layout_stage,$(PART_SETTINGS),finish)
 
 # One session a corner, so that no corner's delays reach another's view.
 $(PART_LEF) $(PART_LIBS) &: \
@@ -126,7 +126,7 @@ $(TOP_LAYOUT)/route.odb $(TOP_LAYOUT)/route.def &: \
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.gds &: \
 		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/trunk_taper.tcl flow/stream.py flow/fill.py flow/fill.json \
 		flow/lira_acc.tcl $(TOP_LAYOUT)/route.odb $(TOP_SDC) $(TOP_VIEWS) $(PART_GDS))
-	$(call layout_stage,$(TOP_SETTINGS),finish,$(REPAIR_CORNERS))
+	$(call layout_stage,$(TOP_SETTINGS),finish)
 	klayout -zz -r flow/fill.py -rd gds=$(TOP_LAYOUT)/final.gds -rd rule_file=flow/fill.json \
 		-rd threads=$(PNR_THREADS) > $(TOP_LAYOUT)/fill.log 2>&1 || \
 		{ tail -n 20 $(TOP_LAYOUT)/fill.log; echo "lira_acc fill stopped"; exit 1; }

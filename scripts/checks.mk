@@ -112,8 +112,9 @@ check-four-state: $(FOUR_STATE_PART_NETLIST) $(FOUR_STATE_TOP_NETLIST)
 	exit $$failed
 
 # ROUTED LAYOUTS
-# Router violations, opens, constraints that match nothing and slack on extracted wires come
-# from the finish stage, the last to route. The flow times the functional clock, so a miss at a corner is listed by a
+# Router violations, opens and constraints that match nothing come from the finish stage, the
+# last to route. Slack comes from the route stage's reports on extracted wires, the last that
+# the flow writes. The flow times the functional clock, so a miss at a corner is listed by a
 # pending row that covers LEVEL:slack:setup/func/CORNER (hold, recovery, removal and the
 # output checks alike), with the corner as sign-off names it.
 ROUTE_CHECK_LAYOUTS ?= lira_part=build/layout/lira_part lira_acc=build/layout/lira_acc

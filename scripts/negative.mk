@@ -189,7 +189,7 @@ negative-em:
 # slow corner -0.05 ns, once with the real pending list, which must fail, and once with a
 # copy that lists the miss, which must pass.
 NEGATIVE_ROUTE_LAYOUT ?= build/layout/lira_part
-NEGATIVE_ROUTE_LOGS = finish.log route.log finish_summary.rpt finish_timing.rpt
+NEGATIVE_ROUTE_LOGS = finish.log route.log route_summary.rpt route_timing.rpt
 NEGATIVE_ROUTE_FILES = $(NEGATIVE_ROUTE_LOGS) finish_drc.rpt
 NEGATIVE_ROUTE_DRC = tests/cases/route_drc_one_violation.rpt
 NEGATIVE_ROUTE_ITEM = lira_part:slack:setup/func/slow_1p08V_125C
@@ -206,11 +206,11 @@ negative_route_copy = $(call negative_inputs,$(1),$(NEGATIVE_ROUTE_LOGS:%=$(NEGA
 # $(call negative_route_slack,CHECK) rewrites the first core_clk setup path and the summary.
 negative_route_slack = awk '/^Path Group: core_clk/ {group = 1} /^Path Type: max/ && group {late = 1} \
 	  late && !done && /slack \(MET\)$$/ {sub(/-?[0-9]+\.[0-9]+ +slack \(MET\)/, "-0.050   slack (VIOLATED)"); done = 1} \
-	  /^Startpoint:/ {group = 0; late = 0} {print}' $(WORK)/good/finish_timing.rpt > $(WORK)/lira_part/finish_timing.rpt && \
+	  /^Startpoint:/ {group = 0; late = 0} {print}' $(WORK)/good/route_timing.rpt > $(WORK)/lira_part/route_timing.rpt && \
 	sed -E -e 's/^worst slack max .*/worst slack max -0.05/' -e 's/^tns max .*/tns max -0.05/' \
-	  $(WORK)/good/finish_summary.rpt > $(WORK)/lira_part/finish_summary.rpt && \
-	$(call negative_changed,$(1),$(WORK)/good/finish_timing.rpt,$(WORK)/lira_part/finish_timing.rpt) && \
-	$(call negative_changed,$(1),$(WORK)/good/finish_summary.rpt,$(WORK)/lira_part/finish_summary.rpt)
+	  $(WORK)/good/route_summary.rpt > $(WORK)/lira_part/route_summary.rpt && \
+	$(call negative_changed,$(1),$(WORK)/good/route_timing.rpt,$(WORK)/lira_part/route_timing.rpt) && \
+	$(call negative_changed,$(1),$(WORK)/good/route_summary.rpt,$(WORK)/lira_part/route_summary.rpt)
 
 negative-route-drc:
 	@rm -rf $(WORK) && mkdir -p $(WORK)

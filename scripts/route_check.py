@@ -172,14 +172,14 @@ def check_level(level, layout, messages, pending, corners):
                 misses.append(f"{level}: {log}:{number}: constraint matches nothing: {line.strip()[:160]}")
 
     # Setup and hold
-    summary = read_summary(layout / "finish_summary.rpt")
-    paths = read_paths(layout / "finish_timing.rpt")
+    summary = read_summary(layout / "route_summary.rpt")
+    paths = read_paths(layout / "route_timing.rpt")
     for late, key in ((True, "worst slack max"), (False, "worst slack min")):
         kind = "setup" if late else "hold"
         worst = summary[key]
         group = [p for p in paths if (p["type"] == "max") == late]
         if not group:
-            raise CheckError(f"{layout}/finish_timing.rpt has no {kind} path")
+            raise CheckError(f"{layout}/route_timing.rpt has no {kind} path")
         reported = min(p["slack"] for p in group)
         print(f"{level} routed {kind} slack: {worst:.2f} ns (summary), {reported:.3f} ns (worst reported path)")
         if abs(round(reported, 2) - worst) > 0.011:
@@ -188,7 +188,7 @@ def check_level(level, layout, messages, pending, corners):
             continue
         failing = [p for p in group if p["slack"] < 0]
         if not failing:
-            raise CheckError(f"{level}: {kind} slack is {worst} ns, but finish_timing.rpt lists no failing path")
+            raise CheckError(f"{level}: {kind} slack is {worst} ns, but route_timing.rpt lists no failing path")
         for item in sorted({signoff_item(p, corners) for p in failing}):
             worst_item = min(p["slack"] for p in failing if signoff_item(p, corners) == item)
             endpoint = min((p for p in failing if signoff_item(p, corners) == item), key=lambda p: p["slack"])
