@@ -7,6 +7,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/negative.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tools/equiv.mk
 
 # SOURCES
@@ -27,7 +28,7 @@ stamp = $(shell mkdir -p $(STAMPS) && sha256sum /dev/null $(2) | sha256sum > $(S
 	echo $(STAMPS)/$(1).sha)
 
 # RESULTS
-.PHONY: all cases sim synth-part synth-top check check-part check-top early signoff
+.PHONY: all cases sim synth-part synth-top check check-part check-top early signoff handoff
 all: sim synth-part synth-top $(FLOW_TARGETS)
 
 # SCENARIOS

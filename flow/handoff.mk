@@ -1,0 +1,168 @@
+# HAND-OFF
+# The top as a hard block for chip integration, from the final routed layouts of both levels and
+# the last whole sign-off run of each, which must be of the same layouts.
+HANDOFF = build/handoff
+HANDOFF_MODES = func shift bist
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SIGNOFF_PART ?= build/signoff/lira_part
+HANDOFF_SIGNOFF_TOP ?= build/signoff/lira_acc
+
+.PHONY: handoff handoff-compare handoff-compare-negative
+
+# CONTENT SUMS
+HANDOFF_SUMS = $(HANDOFF)/sums
+handoff_sums = $(patsubst %,$(HANDOFF_SUMS)/%.sha,$(1))
+
+$(HANDOFF_SUMS)/%.sha: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+# VIEW CONSTRAINTS
+# The top's model is written without the clock ports' drivers, so the one line that sets them is
+# taken out. Any other count of removed lines means the SDC has changed and this needs a look.
+$(HANDOFF)/constraints/lira_acc_views.sdc: $(call handoff_sums,$(TOP_SDC))
+	mkdir -p $(@D)
+	grep -v -E '^set_driving_cell .*(core_clk|reg_clk)' $(TOP_SDC) > $@.next || true
+	removed=$$(( $$(wc -l < $(TOP_SDC)) - $$(wc -l < $@.next) )); \
+	if [ $$removed -ne 1 ]; then echo "expected one clock driver line in $(TOP_SDC), removed $$removed"; exit 1; fi
+	mv $@.next $@
+
+# VIEWS
+# $(call handoff_session,SETTINGS,CORNER,MODE)
+handoff_session = mkdir -p $(HANDOFF)/logs && $(1) THREADS=$(PNR_THREADS) CORNERS=$(2) SIGNOFF_MODE=$(3) \
+	HANDOFF_DIR=$(HANDOFF) $(PNR) flow/handoff.tcl > $(HANDOFF)/logs/$(call level_of,$(1))_$(3)_$(2).log 2>&1 || \
+	{ tail -n 20 $(HANDOFF)/logs/$(call level_of,$(1))_$(3)_$(2).log; \
+	echo "hand-off $(call level_of,$(1)) $(3) $(2) stopped"; exit 1; }
+
+TOP_HANDOFF_SETTINGS = LEVEL=lira_acc OUT_DIR=$(TOP_LAYOUT) SDC=$(HANDOFF)/constraints/lira_acc_views.sdc \
+	SIGNOFF_SDC=$(TOP_SDC) BLOCK_LEFS="$(PART_LEF)" BLOCK_LIBS="$(PART_LIB)"
+PART_HANDOFF_SETTINGS = LEVEL=lira_part OUT_DIR=$(PART_LAYOUT) SDC=$(PART_SDC) SIGNOFF_SDC=$(PART_SDC)
+
+TOP_HANDOFF_VIEWS = $(HANDOFF)/lef/lira_acc.lef \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty/lira_acc_$(mode)_$(corner).lib)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/lira_acc_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/lira_acc_$(mode).sdc)
+PART_HANDOFF_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/lira_part_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/lira_part_$(mode).sdc)
+
+$(TOP_HANDOFF_VIEWS) &: $(call handoff_sums,$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/lira_acc.tcl \
+		$(TOP_LAYOUT)/final.odb $(TOP_SDC) $(HANDOFF)/constraints/lira_acc_views.sdc $(TOP_VIEWS))
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+		$(call handoff_session,$(TOP_HANDOFF_SETTINGS),$(corner),$(mode));))
+
+# The partition's SPEF comes from its functional session at each corner, its SDC from each
+# mode's session at the slow corner.
+$(PART_HANDOFF_VIEWS) &: $(call handoff_sums,$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/lira_part.tcl \
+		$(PART_LAYOUT)/final.odb $(PART_SDC))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(PART_HANDOFF_SETTINGS),$(corner),func);)
+	$(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(call handoff_session,$(PART_HANDOFF_SETTINGS),slow,$(mode));)
+
+# NETLISTS
+$(HANDOFF)/netlist/%.v: $(call handoff_sums,$(LAYOUT)/%/final.v)
+	mkdir -p $(@D)
+	cp $(LAYOUT)/$*/final.v $@
+
+# GDS
+# The top's final GDS already holds the partitions, the SRAMs and the fill that sign-off checked.
+# The copy is opened and its contents listed, and it fails if any cell is an empty outline.
+$(HANDOFF)/gds/lira_acc.gds: $(call handoff_sums,$(TOP_LAYOUT)/final.gds scripts/gds_contents.py)
+	mkdir -p $(@D) $(HANDOFF)/logs
+	cp $(TOP_LAYOUT)/final.gds $@.next
+	klayout -zz -r scripts/gds_contents.py -rd gds=$@.next -rd top=lira_acc \
+		-rd report=$(HANDOFF)/gds/lira_acc_contents.txt > $(HANDOFF)/logs/gds.log 2>&1 || \
+		{ tail -n 20 $(HANDOFF)/logs/gds.log; exit 1; }
+	mv $@.next $@
+
+# SUPPLY MAPS
+# The shapes come from the layouts, the currents and drops from each level's sign-off ir run.
+# The current density script exits 1 on a miss as well as on an unreadable input, so the summary
+# step checks that every level and net was read and drawn, and fails otherwise.
+HANDOFF_SUPPLY = $(HANDOFF)/supply
+
+$(HANDOFF_SUPPLY)/summary.txt: $(call handoff_sums,scripts/supply_shapes.tcl scripts/current_density.py \
+		scripts/supply_summary.py $(PART_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(PART_LEF) \
+		$(HANDOFF_SIGNOFF_PART)/report.json $(HANDOFF_SIGNOFF_TOP)/report.json)
+	rm -rf $(HANDOFF_SUPPLY)
+	mkdir -p $(HANDOFF_SUPPLY)
+	python3 scripts/supply_summary.py --check-runs --level lira_part=$(HANDOFF_SIGNOFF_PART):$(PART_LAYOUT) \
+		--level lira_acc=$(HANDOFF_SIGNOFF_TOP):$(TOP_LAYOUT)
+	DEF=$(PART_LAYOUT)/final.def OUT_DIR=$(HANDOFF_SUPPLY)/lira_part $(CHECK_OPENROAD) scripts/supply_shapes.tcl \
+		> $(HANDOFF_SUPPLY)/lira_part.log 2>&1 || { tail -n 5 $(HANDOFF_SUPPLY)/lira_part.log; exit 1; }
+	DEF=$(TOP_LAYOUT)/final.def OUT_DIR=$(HANDOFF_SUPPLY)/lira_acc BLOCK_LEFS="$(PART_LEF)" $(CHECK_OPENROAD) \
+		scripts/supply_shapes.tcl > $(HANDOFF_SUPPLY)/lira_acc.log 2>&1 || { tail -n 5 $(HANDOFF_SUPPLY)/lira_acc.log; exit 1; }
+	python3 scripts/current_density.py --level lira_part=$(HANDOFF_SIGNOFF_PART) \
+		--level lira_acc=$(HANDOFF_SIGNOFF_TOP) --out $(HANDOFF_SUPPLY) > $(HANDOFF_SUPPLY)/current_density.txt || true
+	python3 scripts/supply_summary.py --level lira_part=$(HANDOFF_SIGNOFF_PART):$(PART_LAYOUT) \
+		--level lira_acc=$(HANDOFF_SIGNOFF_TOP):$(TOP_LAYOUT) --density $(HANDOFF_SUPPLY)/current_density.txt --out $@.next
+	rm $(HANDOFF_SUPPLY)/*/*.shapes.tsv
+	mv $@.next $@
+
+# MODEL AGAINST FLAT
+# Every port path of the top is timed with the top's model in place of its netlist and flat, with
+# both levels' netlists and hand-off SPEF, in each mode at the slow and fast corners.
+HANDOFF_COMPARE_CORNERS = slow fast
+HANDOFF_STA = sta -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# The limit is wide enough for the model's own error and narrow enough to catch a model of another
+# corner or mode. The resets are bounded by a max delay that ignores clock latency, which a model
+# cannot carry, since it holds their recovery checks at its clock pin with the insertion delay
+# credited. Their differences are listed and not judged.
+HANDOFF_MODEL_LIMIT_NS = 0.5
+HANDOFF_NOT_CARRIED = core_rst_n reg_rst_n
+HANDOFF_TIMING = $(HANDOFF)/timing
+
+# $(call model_timing,VIEW,MODE,CORNER,FOLDER[,MODEL])
+model_timing = VIEW=$(1) SIGNOFF_MODE=$(2) CORNER=$(3) OUT_DIR=$(4) TOP_SDC=$(TOP_SDC) \
+	TOP_NETLIST=$(HANDOFF)/netlist/lira_acc.v PART_NETLIST=$(HANDOFF)/netlist/lira_part.v \
+	TOP_SPEF=$(HANDOFF)/spef/lira_acc_$(3).spef PART_SPEF=$(HANDOFF)/spef/lira_part_$(3).spef \
+	MODEL=$(or $(5),$(HANDOFF)/liberty/lira_acc_$(2)_$(3).lib) \
+	$(HANDOFF_STA) scripts/model_timing.tcl > $(4)/$(2)_$(3)_$(1).log 2>&1 || \
+	{ tail -n 5 $(4)/$(2)_$(3)_$(1).log; echo "model timing $(1) $(2) $(3) stopped"; exit 1; }
+
+HANDOFF_TIMING_INPUTS = $(TOP_HANDOFF_VIEWS) $(PART_HANDOFF_VIEWS) $(HANDOFF)/netlist/lira_acc.v \
+	$(HANDOFF)/netlist/lira_part.v $(call handoff_sums,scripts/model_timing.tcl)
+HANDOFF_COMPARE = python3 scripts/model_compare.py --limit $(HANDOFF_MODEL_LIMIT_NS) \
+	--not-carried $(HANDOFF_NOT_CARRIED)
+
+# The runs list their port tables in a file of their own, so that a change to the comparison
+# alone does not time the design again.
+$(HANDOFF_TIMING)/runs.txt: $(HANDOFF_TIMING_INPUTS)
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
+		$(call model_timing,flat,$(mode),$(corner),$(HANDOFF_TIMING)); \
+		$(call model_timing,model,$(mode),$(corner),$(HANDOFF_TIMING));))
+	cd $(HANDOFF_TIMING) && sha256sum *.tsv > runs.txt
+
+$(HANDOFF_TIMING)/model_vs_flat.txt: $(HANDOFF_TIMING)/runs.txt $(call handoff_sums,scripts/model_compare.py)
+	$(HANDOFF_COMPARE) --dir $(HANDOFF_TIMING) --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_COMPARE_CORNERS)" \
+		--out $@.next
+	mv $@.next $@
+
+handoff-compare: $(HANDOFF_TIMING)/model_vs_flat.txt
+
+# The fast model stands in for the slow one in the functional mode. The comparison must fail on
+# it, so this target passes only when it does and names the ports over the limit.
+HANDOFF_NEGATIVE = $(HANDOFF)/negative
+handoff-compare-negative: $(HANDOFF_TIMING_INPUTS) $(call handoff_sums,scripts/model_compare.py)
+	rm -rf $(HANDOFF_NEGATIVE)
+	mkdir -p $(HANDOFF_NEGATIVE)
+	$(call model_timing,flat,func,slow,$(HANDOFF_NEGATIVE))
+	$(call model_timing,model,func,slow,$(HANDOFF_NEGATIVE),$(HANDOFF)/liberty/lira_acc_func_fast.lib)
+	if $(HANDOFF_COMPARE) --dir $(HANDOFF_NEGATIVE) --modes func --corners slow \
+		--out $(HANDOFF_NEGATIVE)/model_vs_flat.txt; then \
+	  echo "the comparison passed a wrong model"; exit 1; \
+	fi
+	grep -q 'over the limit' $(HANDOFF_NEGATIVE)/model_vs_flat.txt
+	echo "the comparison failed on the wrong model, as it must"
+
+# MANIFEST
+HANDOFF_FILES = $(TOP_HANDOFF_VIEWS) $(PART_HANDOFF_VIEWS) $(HANDOFF)/gds/lira_acc.gds \
+	$(HANDOFF)/netlist/lira_acc.v $(HANDOFF)/netlist/lira_part.v $(HANDOFF_SUPPLY)/summary.txt \
+	$(HANDOFF_TIMING)/model_vs_flat.txt
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(call handoff_sums,scripts/manifest.py)
+	python3 scripts/manifest.py --dir $(HANDOFF) --skip logs sums constraints negative --out $@
+
+handoff: $(HANDOFF)/MANIFEST

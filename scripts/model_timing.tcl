@@ -1,0 +1,172 @@
+set view $::env(VIEW)
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(CORNER)
+set out_dir $::env(OUT_DIR)
+set top_netlist $::env(TOP_NETLIST)
+set stem $out_dir/${mode}_$corner
+set parts {u_part0 u_part1 u_part2 u_part3}
+
+proc fail {message} {
+  puts "model timing $::view $::mode $::corner FAIL: $message"
+  exit 1
+}
+
+# CORNER
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+switch $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+  }
+  typ {
+    set cell_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    fail "no corner $corner (slow, typ or fast)"
+  }
+}
+set inputs [list $top_netlist]
+if {$view eq "flat"} {
+  lappend inputs $::env(PART_NETLIST) $::env(TOP_SPEF) $::env(PART_SPEF) $::env(TOP_SDC)
+} elseif {$view eq "model"} {
+  lappend inputs $::env(MODEL) $stem.ports.sdc
+} else {
+  fail "no view $view (flat or model)"
+}
+foreach path $inputs {
+  if {![file readable $path] || [file size $path] == 0} {
+    fail "cannot read $path, or it is empty"
+  }
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+
+# FLAT
+# Both levels' netlists with the hand-off SPEF of each. The port delays are taken against the
+# clock edge at the block's pins, as a model can only take them, so the constraints are read
+# before any clock is propagated.
+if {$view eq "flat"} {
+  foreach master {
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+  } {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+  }
+  read_verilog $::env(PART_NETLIST)
+  read_verilog $top_netlist
+  if {![link_design lira_acc]} {
+    fail "lira_acc does not link"
+  }
+  foreach part $parts {
+    if {[llength [get_cells -quiet $part/*]] == 0} {
+      fail "$part holds no cells, so the partition is not linked as its netlist"
+    }
+    if {[catch {read_spef -path $part $::env(PART_SPEF)} message]} {
+      fail "$::env(PART_SPEF) for $part: $message"
+    }
+  }
+  if {[catch {read_spef $::env(TOP_SPEF)} message]} {
+    fail "$::env(TOP_SPEF): $message"
+  }
+  if {[catch {read_sdc $::env(TOP_SDC)} message]} {
+    fail "$::env(TOP_SDC): $message"
+  }
+  set_propagated_clock [all_clocks]
+
+  # The model run gets every constraint that names only ports and clocks. Those on registers
+  # inside the block have no object there.
+  write_sdc -no_timestamp $stem.flat.sdc
+  set source [open $stem.flat.sdc]
+  set target [open $stem.ports.sdc w]
+  set command ""
+  set kept 0
+  foreach line [split [read $source] "\n"] {
+    append command [string trimright $line "\\"] " "
+    if {[string index $line end] eq "\\" || ![info complete $command]} {
+      continue
+    }
+    set command [string trim $command]
+    if {$command ne "" && ![string match "#*" $command] && ![string match "current_design *" $command]
+        && ![regexp {get_cells|get_pins|get_nets|all_registers} $command]} {
+      puts $target $command
+      incr kept
+    }
+    set command ""
+  }
+  close $source
+  close $target
+  if {$kept == 0} {
+    fail "no port constraint left in $stem.ports.sdc"
+  }
+}
+
+# MODEL
+# A context holds one instance of the model, with ports of the top's names and widths.
+if {$view eq "model"} {
+  read_liberty $::env(MODEL)
+  set netlist [open $top_netlist]
+  set declarations {}
+  set ports {}
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;} $line -> direction range name]} {
+      lappend declarations "  $direction $range $name;"
+      lappend ports $name
+    } elseif {[llength $ports] > 0 && ![regexp {^\s*$} $line]} {
+      break
+    }
+  }
+  close $netlist
+  if {[llength $ports] == 0} {
+    fail "no port declarations in $top_netlist"
+  }
+  set context [open $stem.context.v w]
+  puts $context "module lira_acc_context ([join $ports {, }]);"
+  puts $context [join $declarations "\n"]
+  puts $context "  lira_acc u_block ([join [lmap port $ports {string cat . $port ( $port )}] {, }]);"
+  puts $context "endmodule"
+  close $context
+  read_verilog $stem.context.v
+  if {![link_design lira_acc_context]} {
+    fail "the context of the model does not link"
+  }
+  if {[catch {read_sdc $stem.ports.sdc} message]} {
+    fail "$stem.ports.sdc: $message"
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# PORT SLACK
+# The worst setup and hold slack of the paths through each port; a port with no timed path
+# gets a dash.
+set ordered {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name ni {core_clk reg_clk}} {
+    lappend ordered [list $name $port]
+  }
+}
+set rows 0
+set table [open $stem.$view.tsv w]
+puts $table "port\tdirection\tsetup_ns\thold_ns"
+foreach entry [lsort -dictionary -index 0 $ordered] {
+  lassign $entry name port
+  set values {}
+  foreach property {slack_max slack_min} {
+    set slack [get_property $port $property]
+    lappend values [expr {![string is double -strict $slack] || abs($slack) > 1e20 ? "-" : [format %.4f $slack]}]
+  }
+  puts $table [join [list $name [get_property $port direction] {*}$values] "\t"]
+  incr rows
+}
+close $table
+if {$rows == 0} {
+  fail "no port was timed"
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $stem.$view.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $stem.$view.hold.rpt
+puts "model timing $view $mode $corner: $rows ports in $stem.$view.tsv"
