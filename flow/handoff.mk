@@ -10,6 +10,8 @@ HANDOFF_SIGNOFF_TOP ?= build/signoff/lira_acc
 .PHONY: handoff handoff-compare handoff-compare-negative
 
 # CONTENT SUMS
+# As in the layout's stages, a step depends on the sums of its inputs, its own outputs included,
+# so that a file rewritten with the same content reruns nothing after it.
 HANDOFF_SUMS = $(HANDOFF)/sums
 handoff_sums = $(patsubst %,$(HANDOFF_SUMS)/%.sha,$(1))
 
@@ -59,9 +61,13 @@ $(PART_HANDOFF_VIEWS) &: $(call handoff_sums,$(LAYOUT_SCRIPTS) flow/handoff.tcl 
 	$(foreach mode,$(filter-out func,$(HANDOFF_MODES)),$(call handoff_session,$(PART_HANDOFF_SETTINGS),slow,$(mode));)
 
 # NETLISTS
-$(HANDOFF)/netlist/%.v: $(call handoff_sums,$(LAYOUT)/%/final.v)
+$(HANDOFF)/netlist/lira_acc.v: $(call handoff_sums,$(TOP_LAYOUT)/final.v)
 	mkdir -p $(@D)
-	cp $(LAYOUT)/$*/final.v $@
+	cp $(TOP_LAYOUT)/final.v $@
+
+$(HANDOFF)/netlist/lira_part.v: $(call handoff_sums,$(PART_LAYOUT)/final.v)
+	mkdir -p $(@D)
+	cp $(PART_LAYOUT)/final.v $@
 
 # GDS
 # The top's final GDS already holds the partitions, the SRAMs and the fill that sign-off checked.
@@ -120,8 +126,8 @@ model_timing = VIEW=$(1) SIGNOFF_MODE=$(2) CORNER=$(3) OUT_DIR=$(4) TOP_SDC=$(TO
 	$(HANDOFF_STA) scripts/model_timing.tcl > $(4)/$(2)_$(3)_$(1).log 2>&1 || \
 	{ tail -n 5 $(4)/$(2)_$(3)_$(1).log; echo "model timing $(1) $(2) $(3) stopped"; exit 1; }
 
-HANDOFF_TIMING_INPUTS = $(TOP_HANDOFF_VIEWS) $(PART_HANDOFF_VIEWS) $(HANDOFF)/netlist/lira_acc.v \
-	$(HANDOFF)/netlist/lira_part.v $(call handoff_sums,scripts/model_timing.tcl)
+HANDOFF_TIMING_INPUTS = $(call handoff_sums,$(TOP_HANDOFF_VIEWS) $(PART_HANDOFF_VIEWS) \
+	$(HANDOFF)/netlist/lira_acc.v $(HANDOFF)/netlist/lira_part.v scripts/model_timing.tcl)
 HANDOFF_COMPARE = python3 scripts/model_compare.py --limit $(HANDOFF_MODEL_LIMIT_NS) \
 	--not-carried $(HANDOFF_NOT_CARRIED)
 
@@ -162,7 +168,7 @@ HANDOFF_FILES = $(TOP_HANDOFF_VIEWS) $(PART_HANDOFF_VIEWS) $(HANDOFF)/gds/lira_a
 	$(HANDOFF)/netlist/lira_acc.v $(HANDOFF)/netlist/lira_part.v $(HANDOFF_SUPPLY)/summary.txt \
 	$(HANDOFF_TIMING)/model_vs_flat.txt
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(call handoff_sums,scripts/manifest.py)
+$(HANDOFF)/MANIFEST: $(call handoff_sums,$(HANDOFF_FILES) scripts/manifest.py)
 	python3 scripts/manifest.py --dir $(HANDOFF) --skip logs sums constraints negative --out $@
 
 handoff: $(HANDOFF)/MANIFEST
