@@ -1,0 +1,487 @@
+Lira-ACC integration notes
+==========================
+
+Lira-ACC is handed to chip integration as one hard block, ``lira_acc``, with
+its four partitions and 28 SRAMs inside. These notes give what the chip owner
+needs to place it, feed it, clock it, time it and test it. The ports and
+registers themselves are specified in the Lira-ACC interface document.
+
+The figures come from the layouts that the flow of commit 4381a69 builds, the
+last whole sign-off run of each level on those layouts, and ``make handoff`` at
+commit 45ffdc4 on them. They are those of the current build. The release
+run rebuilds every view from its own layouts and refreshes these figures.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff`` from the final routed
+top and partition. It refuses to run on a sign-off run that read another
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``gds/lira_acc.gds``
+     - The whole block, with the partitions, the SRAMs and the Activ and Metal1
+       to Metal5 fill that sign-off checked. ``gds/lira_acc_contents.txt``
+       lists its placements and fill
+   * - ``lef/lira_acc.lef``
+     - Abstract: outline, signal pins, five supply pins per net, obstructions
+   * - ``liberty/lira_acc_MODE_CORNER.lib``
+     - Timing model for each mode (``func``, ``shift``, ``bist``) at the slow
+       (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners
+   * - ``netlist/lira_acc.v``, ``netlist/lira_part.v``
+     - Final netlists of the top and the partition, without fill cells
+   * - ``spef/LEVEL_CORNER.spef``
+     - Parasitics of each level at each corner
+   * - ``sdc/LEVEL_MODE.sdc``
+     - Constraints of each level in each mode, written out in full. They name
+       the level's own register pins, so they apply to its netlist only
+   * - ``supply/``
+     - IR drop and current density maps of both nets at both levels, and
+       ``summary.txt`` with the worst figure per layer and via and the current
+       of each tap
+   * - ``timing/model_vs_flat.txt``
+     - The timing models against flat timing, port by port
+   * - ``MANIFEST``
+     - Size and sha256 of every file, and the commit that built them
+
+The models are written one session a corner and mode, so no corner's delays
+reach another's model. They are written without the clock ports' driving cells,
+which a model would otherwise count into every arc. Each holds one mode's case
+analysis, so the chip's analysis of a mode reads that mode's model.
+
+The fast corner pairs the cells at -40 C with the SRAMs' only fast view, at
+-55 C. The SPEF comes from the flow's extraction, whose rules for the kit hold
+one model, so the three corners' files carry the same values. Sign-off's own
+extraction scales the wire capacitance by corner (590.6 pF slow, 464.0 pF fast
+on the top).
+
+Outline and pins
+----------------
+
+The block is 4,002.00 x 2,491.02 um with its origin at the lower left corner.
+The partitions stand at x = 844.32 um in one column, with the west column of
+the top's logic beside them and a strip of 270.48 um on the east. Signal pins
+are on Metal2 and Metal4 on the north and south edges and on Metal3 on the east
+and west edges. Positions run along the edge, in um from the origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 14 22 22
+
+   * - Ports
+     - Edge
+     - Layers
+     - From
+     - To
+   * - ``adc_data``, ``adc_push``, ``core_rst_n``
+     - west
+     - Metal3
+     - y 1,056.30
+     - y 1,435.98
+   * - ``core_clk``
+     - west
+     - Metal3
+     - y 1,245.72
+     - y 1,245.72
+   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - north
+     - Metal2, Metal4
+     - x 693.60
+     - x 801.12
+   * - ``test_mode``, ``scan_en``, ``mbist_*``, ``scan_in``, ``scan_out``
+     - north
+     - Metal2, Metal4
+     - x 20.64
+     - x 823.20
+   * - ``evt_in``
+     - north
+     - Metal2, Metal4
+     - x 3,773.28
+     - x 3,904.80
+   * - ``evt_out``
+     - south
+     - Metal2, Metal4
+     - x 3,782.88
+     - x 3,919.20
+   * - ``sum_*``
+     - east
+     - Metal3
+     - y 1,128.54
+     - y 1,385.58
+
+``reg_clk`` is at x = 754.08 um on Metal2. The ``core_clk`` pin is 1.20 x
+0.40 um, the others 0.72 x 0.20 um. ``lef/lira_acc.lef`` gives every pin's
+shape.
+
+The block uses every metal from Metal1 to TopMetal2: Metal1 rails, signal
+routing on Metal2 to TopMetal2, the top's supply grid on TopMetal1 and
+TopMetal2, and TopMetal1 supply buses along the north and south margins. The
+abstract therefore obstructs Metal1 to TopMetal2 over the whole outline, and
+chip routing may cross the block on no layer. The cut layers carry no
+obstruction, but no via can land there without its metals.
+
+Supply
+------
+
+Each net is fed at five taps of 60 x 60 um, three on the north edge and two on
+the south. In each margin the net at the edge has its bus on TopMetal2 and the
+other net its bus on TopMetal1, whose taps are TopMetal1 stubs that run under
+the outer bus to the edge. The chip grid must therefore reach VSS on the north
+edge and VDD on the south edge on TopMetal1.
+
+The currents below are those of sign-off's ir run of the top, at the power of
+the dense part of the workload (567.7 mW at the typical corner, 1.20 V), and at
+1.25 times it, the load that the power grid is held to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 16 16 16 16
+
+   * - Net
+     - Edge
+     - Layer
+     - Centre x (um)
+     - Workload (mA)
+     - 1.25 times (mA)
+     - Share
+   * - VDD
+     - north
+     - TopMetal2
+     - 470.0
+     - 60.2
+     - 75.3
+     - 12.7%
+   * - VDD
+     - north
+     - TopMetal2
+     - 1,790.0
+     - 121.0
+     - 151.3
+     - 25.6%
+   * - VDD
+     - north
+     - TopMetal2
+     - 3,110.0
+     - 121.0
+     - 151.3
+     - 25.6%
+   * - VDD
+     - south
+     - TopMetal1
+     - 780.0
+     - 74.9
+     - 93.6
+     - 15.8%
+   * - VDD
+     - south
+     - TopMetal1
+     - 2,700.0
+     - 95.8
+     - 119.8
+     - 20.3%
+   * - VSS
+     - north
+     - TopMetal1
+     - 550.0
+     - 82.2
+     - 102.8
+     - 17.4%
+   * - VSS
+     - north
+     - TopMetal1
+     - 1,870.0
+     - 138.7
+     - 173.4
+     - 29.3%
+   * - VSS
+     - north
+     - TopMetal1
+     - 3,190.0
+     - 138.7
+     - 173.4
+     - 29.3%
+   * - VSS
+     - south
+     - TopMetal2
+     - 700.0
+     - 34.5
+     - 43.1
+     - 7.3%
+   * - VSS
+     - south
+     - TopMetal2
+     - 2,620.0
+     - 78.8
+     - 98.5
+     - 16.7%
+
+Each net carries 473.0 mA at the workload and 591.2 mA at 1.25 times it. The
+taps were held at the chip's supply voltage, so the chip's own drop up to the
+taps comes on top of the block's. The static drop of the top at the workload
+is 0.73% on VSS and 0.66% on VDD (sign-off, limit 1.12%), and the partition's
+0.14% (limit 0.48%).
+
+Current density is judged at 1.25 times the workload against 0.42 of the LEF
+DC limit, which is 70% of the limit after the 0.6 derate for fifteen years at
+125 C junction, since the instrument never powers down. Outside Metal1 the
+top reaches at most 0.64 of that derated limit (TopMetal2 of VSS beside a
+south tap), and its vias 0.28. Its Metal1 rails are over it (see the open
+items). ``supply/summary.txt`` gives every layer and via of both levels.
+
+Power
+-----
+
+The block draws 567.7 mW at the typical corner over the dense part of the
+``workload`` bench run (137,217 to 162,811 ns: back-to-back pushes of
+full-scale samples with ``evt_in`` toggling), of which each partition takes
+110.5 mW. The partitions and the top's SRAMs together take 480.3 mW. These
+are sign-off's figures for the two levels.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 17 17 17 17
+
+   * - Clock
+     - Period
+     - Insertion slow (ns)
+     - Insertion typical (ns)
+     - Insertion fast (ns)
+     - Mean arrival slow, typical, fast (ns)
+   * - ``core_clk``
+     - 6.45 ns, 40 ns in ``shift``
+     - 2.29 to 2.99
+     - 1.46 to 1.96
+     - 0.99 to 1.36
+     - 2.72, 1.73, 1.18
+   * - ``reg_clk``
+     - 50 ns, 40 ns in ``shift``
+     - 0.13 to 0.14
+     - 0.10
+     - 0.07 to 0.08
+     - 0.23, 0.15, 0.11
+
+Insertion is the models' clock tree path to the top's registers, early to
+late, at an input transition of 0.04 ns. The mean arrival is sign-off's, over
+the top's registers. Flat timing across both levels, with the partitions'
+registers, gives a latest core_clk arrival of 3.45 ns slow and 1.63 ns fast
+and a skew of 0.909 ns at the slow corner (see the open items). The slow
+functional model gives a least period of 6.318 ns for ``core_clk``.
+
+Every port budget is taken against the mean arrival of the block's registers,
+not against the edge at the clock pin. The chip's tree must therefore clock the
+chip's registers at each interface that much later than the block's clock pin,
+at each corner (2.72 ns slow for ``core_clk``). The models carry the clock
+tree path, so a chip analysis with propagated clocks balances against it
+directly. ``reg_clk`` is asynchronous to ``core_clk`` and the block
+synchronizes every crossing, so the two need no balance.
+
+Port budgets
+------------
+
+The budgets are the share of the period that the chip may take outside the
+block, as input or output delay against the mean arrival. Minimum delays are 0
+ns. In ``shift`` every port takes 40% of the 40 ns shift period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 25 25
+
+   * - Ports
+     - Clock
+     - ``func``, ``bist`` (ns)
+     - ``shift`` (ns)
+   * - ``adc_data``, ``adc_push``
+     - core_clk
+     - 2.6 in
+     - 16 in
+   * - ``sum_data``, ``sum_valid``, ``sum_last``, ``sum_ready``
+     - core_clk
+     - 3.2 in and out
+     - 16 in and out
+   * - ``evt_in``, ``evt_out``
+     - core_clk
+     - 3.4 in and out
+     - 16 in and out
+   * - ``reg_*``
+     - reg_clk
+     - 20 in and out
+     - 16 in and out
+   * - ``test_mode``, ``scan_en``, ``mbist_*``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - core_clk
+     - 2.58 in and out
+     - 16 in and out
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - reg_clk
+     - 20 in and out
+     - 16 in and out
+
+The budgets assume a ``sg13g2_buf_4`` driving every input, a
+``sg13g2_buf_8`` driving each clock pin, and loads of 20 fF on every output and
+50 fF on ``sum_data``, ``sum_valid`` and ``sum_last``. ``core_rst_n`` and
+``reg_rst_n`` are bounded inside the block to one core_clk period (6.45 ns)
+from the pin, with clock latency ignored and no hold check.
+
+Resets and start-up
+-------------------
+
+Both resets assert asynchronously and need no clock. Each is released through
+a two-flop synchronizer in its own clock, and the core reset then through one
+release register for each region of the top and for each partition, so
+``core_clk`` must run for the core to leave reset and ``reg_clk`` for the
+register port.
+
+- Core reset alone (``core_rst_n`` low) stops acquisition, drops any drain in
+  progress, clears the sums, the estimate and ``evt_out``, and holds
+  ``reg_ack`` low. An access whose handshake overlapped the reset is replayed
+  after it and lands once.
+- Register reset alone (``reg_rst_n`` low) clears the register port's
+  handshake. Acquisition, the drain and every core register run on.
+
+After a core reset the block clears every sum and then sets ``STATUS.ready``,
+within 300 ``core_clk`` cycles of ``core_rst_n`` rising. Pushes before that
+are dropped and counted, and a coefficient access is held until the clearing
+ends. A register access started in the first cycle after a core reset ends is
+carried out normally. After a register reset the port waits three ``reg_clk``
+cycles, and until the core has finished any access that it took, before it
+serves the next request.
+
+Test access
+-----------
+
+``test_mode`` bypasses the reset synchronizers, so each reset pin reaches its
+registers directly. ``scan_en`` selects the scan inputs and is the test enable
+of every clock gate. In functional use ``test_mode``, ``scan_en`` and
+``mbist_en`` are held low. Scan shift runs at 25 MHz (40 ns) on both clock
+pins. Scan is full, with one clock per chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Where
+   * - 0 to 15
+     - core_clk
+     - 720 or 721
+     - Chain ``4p+k`` is chain ``k`` of partition ``u_part<p>``
+   * - 16 to 19
+     - core_clk
+     - 1,648 or 1,649
+     - The top
+   * - 20
+     - reg_clk
+     - 93
+     - The top's register port
+
+The chain lengths are those of the scan shift check (``make scan-check``) on
+the final netlists of the current build, which shifted a pattern through all
+21 chains.
+
+The memory BIST runs March C- on all 28 SRAMs in parallel at ``core_clk``
+speed:
+
+#. Hold ``test_mode`` and ``scan_en`` low, run ``core_clk`` at up to 155 MHz,
+   and raise ``mbist_en``.
+#. Wait for ``mbist_done``. March C- takes ten operations a word, 2,560
+   cycles on the 256-word SRAMs, and ``mbist_done`` rises within 3,000 cycles
+   of ``mbist_en``.
+#. Read ``mbist_fail`` while ``mbist_done`` is high. A 1 means a fault in some
+   SRAM.
+#. Lower ``mbist_en`` and apply a core reset before functional use. The test
+   overwrites the sums, the coefficients and the delay buffer.
+
+How far the models can be trusted
+---------------------------------
+
+``make handoff`` times every port path of the top twice in each mode at the
+slow and fast corners: once with the model in a context of its own and once
+flat, with both levels' netlists and hand-off SPEF, under the same port
+constraints. Both take the port delays against the edge at the clock pin, since
+a model can take them no other way, so the slacks themselves are not sign-off's.
+The comparison fails if a port differs by more than 0.5 ns, or is timed on one
+side only. The limit is meant to catch a model of the wrong corner or mode,
+not to judge the model's accuracy: with the fast model in place of the slow
+one, the comparison failed with 999 misses and a largest difference of 3.01 ns
+(``make handoff-compare-negative``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Setup, model minus flat (ns)
+     - Hold, model minus flat (ns)
+   * - ``adc_*``, ``evt_*``, ``sum_*``, ``reg_*``, ``mbist_*``
+     - 0 to +0.12
+     - 0 to +0.11
+   * - ``scan_in``, ``scan_out``
+     - -0.32 to +0.08
+     - 0 to +0.39
+   * - ``core_rst_n``, ``reg_rst_n``, not judged
+     - +0.07 to +3.85
+     - not timed
+
+A positive difference means the model reads more slack than flat timing. The
+largest difference that is judged is +0.39 ns, on the hold check of
+``scan_out[1]`` at the slow corner. Every mode gives the same differences,
+because the modes change budgets and constants but not these paths' delays. On
+the functional ports the model reads up to 0.12 ns optimistic, so the chip
+should keep that much in hand at the block's ports. The scan ports of
+chains 0 to 15 run through the partitions, whose own views stand inside the
+top's model, and differ most. Both runs are timed in OpenSTA, while the models
+are written by the layout flow's own timer, so the differences include any gap
+between the two timers' readings of the cell tables.
+
+The models leave out:
+
+- the reset pins' bound of one period that ignores clock latency. A model
+  holds their recovery checks at its clock pin with the insertion delay
+  credited, so it reads ``core_rst_n`` up to 3.85 ns optimistic (``shift``,
+  slow). The chip must time these pins by the bound above;
+- every path exception with ``-through`` or ``-to``, such as the crossings'
+  bounds, which the model writer drops with a warning that the model may be
+  too tight;
+- every path inside the block, and its power. The models carry only port arcs,
+  checks, clock tree paths, pin loads and limits;
+- coupling capacitance. The extraction gives none, so the views hold no
+  crosstalk.
+
+Open items
+----------
+
+These stand as misses in the current build, each with its figure. The release
+run refreshes them.
+
+- Current density on the top's Metal1 rails is 1.58 (VDD, 31 segments) and
+  1.57 (VSS, 39 segments) times 0.42 of the LEF DC limit at 1.25 times the
+  workload, in the west column's densest logic and at the east end of the
+  middle channel. Every other layer and via of both levels is within it
+  (``make check-em``, and ``supply/summary.txt`` of the hand-off run).
+- Flat timing across the levels (``make check-flat`` on the sign-off runs of
+  both levels): skew 0.909 ns at the slow corner (limit
+  0.8 ns), SRAM clock to capture flops 0.528 ns slow and 0.257 ns fast (limit
+  0.1 ns), setup -0.253 ns in ``func`` and ``bist`` inside the partitions'
+  filter, -1.289 ns in ``shift`` on the test-mode reset path from
+  ``core_rst_n`` through a partition, and hold -0.007 ns fast inside the
+  partitions. The levels' own sign-off runs pass the same paths. Insertion
+  delay, 3.45 ns, is within its limit of 5.1 ns.
+- The locked size limit of the top misstates its planned cell count. It has
+  no bearing on integration.
+- The specification asks for five TopMetal2 taps a rail. VSS on the north
+  edge and VDD on the south edge are TopMetal1 pins, as described under
+  Supply.
+- The abstract was not compared with the GDS by any tool, and no chip-level
+  routing was tried against it.
+
+The last whole sign-off runs of both levels gave SIGNOFF PASS, but the block
+is not signed off while the first two items stand.
