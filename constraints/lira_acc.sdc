@@ -120,7 +120,10 @@ set_output_delay {*}$reg -min 0.0 [get_ports {scan_out[20]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through reset synchronizers, which
-# test_mode bypasses. Bound them to one core_clk period without a hold check.
+# test_mode bypasses. Bound them to one core_clk period without a hold check. In shift
+# core_rst_n also reaches the partitions' reset pins through both levels' bypasses. Of the
+# 6.45 ns, the path from the pin to a partition's core_rst_n takes 3.2 ns, and the
+# partition's own constraints bound its side at 3.25 ns.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # Assertion is asynchronous, so there is no hold relation to any clock
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

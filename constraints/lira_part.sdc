@@ -61,12 +61,28 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set budget [expr {$mode eq "shift" ? 0.6 * $core_period : 3.9}]
-set inputs [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$mode ne "shift" || [get_full_name $port] ne "core_rst_n"} {
+    lappend inputs $port
+  }
+}
 set outputs [all_outputs]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0.0 $inputs
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0.0 $outputs
+
+# RESET
+# In func and bist core_rst_n comes from the top's release register beside the pin and takes
+# the port budget above. In shift both levels' bypasses pass the top's core_rst_n pin straight
+# to the reset pins, and the top bounds that path at 6.45 ns. The top's side, from its pin to
+# this pin, takes 3.2 ns of it, so this level bounds its side to the reset pins at 3.25 ns.
+if {$mode eq "shift"} {
+  set_max_delay 3.25 -ignore_clock_latency -from [get_ports core_rst_n]
+  # Assertion is asynchronous, so there is no hold relation to any clock
+  set_false_path -hold -from [get_ports core_rst_n]
+}
 
 # SCAN ENABLE IN LAYOUT
 # Layout leaves scan_en free at the functional period, so that shift paths get hold repair.

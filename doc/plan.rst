@@ -254,6 +254,40 @@ partition gets its reset from a register beside its pins, so the partition's
 ``core_rst_n`` is a timed input, and inside the partition three release
 registers (west, middle and east) drive its reset pins.
 
+The reset path to a partition's reset pins is shared between the levels as
+below. In ``func`` and ``bist`` it starts at the top's release register beside
+the partition and takes the port budget. In ``shift`` both levels' bypasses
+pass the ``core_rst_n`` pin straight to the reset pins, and the top bounds the
+whole path at one ``core_clk`` period, 6.45 ns, in every mode. The partition's
+side includes the recovery time of its reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Mode
+     - Top's share
+     - Partition's share
+     - Top's constraint
+     - Partition's constraint
+   * - ``func``, ``bist``
+     - 3.9 ns from its release register to the partition pin
+     - 2.35 ns after 0.2 ns of uncertainty
+     - clocked path into the partition's timing view
+     - input delay of 3.9 ns on ``core_rst_n``
+   * - ``shift``
+     - 3.2 ns from the ``core_rst_n`` pin to the partition pin
+     - 3.25 ns
+     - ``set_max_delay 6.45`` from ``core_rst_n``
+     - ``set_max_delay 3.25`` from ``core_rst_n``, no hold check
+
+Each bypass multiplexer drives its region's reset pins through a buffer tree
+that placement builds among the loads, and the wire from the multiplexer to
+the tree's root is repeated at most every 400 um. At the top each region's
+release register and bypass multiplexer are placed in the middle of the
+region's reset pins, so that only the test-mode path from the ``core_rst_n``
+pin crosses the die.
+
 Modes:
 
 .. list-table::
