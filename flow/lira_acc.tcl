@@ -124,6 +124,11 @@ set fence_members {
 }
 set fence_default west
 
+# Each region's reset leaves its release register through a bypass multiplexer that synthesis
+# names, and reaches up to 1,500 reset pins. Left to repair, the east strip's nets became strings
+# of a dozen buffers, and their recovery slack moved by half a nanosecond with each partition view.
+set tree_release_registers {u_test_ctrl.region_rst_q*}
+
 # CLOCK TREE
 # A root buffer beside the clock pin feeds a spine buffer on the west column's east side, at
 # the middle channel's height. The spine drives a north and a south buffer, each midway

@@ -224,11 +224,71 @@ proc fanout_tree {net_name kind} {
     set items $next
     incr level
   }
+  if {$net_name in $::tree_trunk_nets && [llength $items] == 1} {
+    lappend created {*}[tree_trunk $net [lindex $items 0] $net_name $kind]
+  }
   foreach object $created {
     $object setDoNotTouch 1
   }
   dict set ::fanout_trees [list $net_name $kind] $created
   puts "$net_name: [expr {[llength $created] / 2}] buffers in $level levels to the $kind"
+}
+
+# A tree's root lies among its loads, which can be millimetres from a driver beside its pins.
+# Repeaters at most tree_repeater_spacing apart then run from the driver to the root, first
+# along x and then along y, so that the wire between them is not left to repair. The first
+# stands beside the driver, since a small multiplexer cannot drive a whole segment.
+set tree_repeater_spacing 400.0
+set tree_trunk_nets {}
+
+proc tree_trunk {net root net_name kind} {
+  global block tree_repeater_spacing
+  lassign $root root_iterm root_x root_y
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return {}
+  }
+  set box [[$driver getInst] getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set run_x [expr {$root_x - $driver_x}]
+  set run_y [expr {$root_y - $driver_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set count [expr {int(ceil($length / ($tree_repeater_spacing * 1000.0)))}]
+  if {$count < 2} {
+    return {}
+  }
+
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set created {}
+  set feed $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * ($i - 1) / double($count)}]
+    if {$along <= abs($run_x)} {
+      set x [expr {$driver_x + ($run_x < 0 ? -$along : $along)}]
+      set y $driver_y
+    } else {
+      set x $root_x
+      set rest [expr {$along - abs($run_x)}]
+      set y [expr {$driver_y + ($run_y < 0 ? -$rest : $rest)}]
+    }
+    set name ${net_name}_${kind}_trunk_$i
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    if {[info exists ::fence_regions]} {
+      fence_join $buffer
+    }
+    lappend created $buffer $output
+    set feed $output
+  }
+  $root_iterm disconnect
+  $root_iterm connect $feed
+  puts "$net_name: repeated $count times over [format %.0f [expr {$length / 1000.0}]] um to the root of the $kind"
+  return $created
 }
 
 proc remove_fanout_tree {net_name kind} {
@@ -267,18 +327,51 @@ foreach port [get_ports * -filter "direction == input"] {
 }
 
 # A level may name cells whose outputs get trees too, such as the multiplexers that give each
-# region its reset. Their nets reach a thousand reset pins from one cell.
+# region its reset. Their nets reach a thousand reset pins from one cell. A level may also name
+# release registers instead, when synthesis names their bypass multiplexers: each multiplexer
+# that such a register drives is then a tree driver.
+set drivers {}
+set release_pairs {}
 if {[info exists tree_drivers]} {
   foreach name $tree_drivers {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || $inst eq ""} {
       error "tree driver $name is not in the netlist"
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        fanout_tree [[$iterm getNet] getName] registers
-        fanout_tree [[$iterm getNet] getName] gates
+    lappend drivers $inst
+  }
+}
+if {[info exists tree_release_registers]} {
+  foreach pattern $tree_release_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [string map {\\ ""} [$inst getName]]]} {
+        continue
       }
+      set output [$inst findITerm Q]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]] &&
+            [[$iterm getMTerm] getName] in {A0 A1}} {
+          lappend drivers [$iterm getInst]
+          lappend release_pairs [$iterm getInst] $inst
+          incr found
+        }
+      }
+    }
+    if {$found == 0} {
+      error "no bypass multiplexer after a release register $pattern"
+    }
+  }
+}
+foreach inst $drivers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend tree_trunk_nets [[$iterm getNet] getName]
+      fanout_tree [[$iterm getNet] getName] registers
+      fanout_tree [[$iterm getNet] getName] gates
     }
   }
 }
@@ -287,6 +380,30 @@ if {[info exists tree_drivers]} {
 global_placement -timing_driven -routability_driven -density $place_density
 foreach key [dict keys $fanout_trees] {
   remove_fanout_tree {*}$key
+}
+
+# A release register named by the level and its bypass multiplexer move to the middle of the
+# multiplexer's loads, so that the release never crosses the die. Only the test-mode path from
+# the reset pin then runs far, and the layout's constraints time it, so repair buffers it.
+foreach {mux register} $release_pairs {
+  set net [[$mux findITerm X] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $mux setLocation $x $y
+  $register setLocation [expr {$x - [[$register getMaster] getWidth]}] $y
+  puts "[$mux getName]: placed with [$register getName] among [llength $xs] loads"
+}
+
+foreach key [dict keys $fanout_trees] {
   fanout_tree {*}$key
 }
 if {[info exists fence_regions]} {
