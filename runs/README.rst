@@ -205,6 +205,22 @@ is the router's.
      - 
      - 0
      - 7,118,162
+   * - `reset_paths`_, ``lira_part``, reset trees with repeaters
+     - sign-off slack
+     - 0.151
+     - 0
+     - 0.089
+     - 
+     - 0
+     - 996,908
+   * - `reset_paths`_, ``lira_acc``, release registers among their loads
+     - sign-off slack
+     - 0.440
+     - 0
+     - 0.059
+     - 
+     - 0
+     - 7,114,683
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -215,3 +231,4 @@ is the router's.
 .. _top_route: top_route.rst
 .. _top_signoff: top_signoff.rst
 .. _clock_trunk_eco: clock_trunk_eco.rst
+.. _reset_paths: reset_paths.rst
