@@ -48,7 +48,7 @@ Results
 -------
 
 Before is the layout of commit 4381a69, with its whole sign-off runs and the
-flat run on them. After is this branch's flow
+flat run on them. After is the flow of commit 4612802
 (``make finish-part views-part finish-top``) with ``signoff run --only
 timing`` at both levels and ``make check-flat`` on those runs.
 
