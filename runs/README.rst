@@ -262,6 +262,22 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 
+   * - `reset_paths`_, ``lira_part``, reset trees with repeaters
+     - sign-off slack
+     - 0.151
+     - 0
+     - 0.089
+     - 
+     - 0
+     - 996,908
+   * - `reset_paths`_, ``lira_acc``, release registers among their loads
+     - sign-off slack
+     - 0.440
+     - 0
+     - 0.059
+     - 
+     - 0
+     - 7,114,683
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -275,3 +291,4 @@ own on sign-off's netlist and parasitics.
 .. _flat_timing_arcs: flat_timing_arcs.rst
 .. _current_density: current_density.rst
 .. _clock_balance: clock_balance.rst
+.. _reset_paths: reset_paths.rst
