@@ -44,8 +44,8 @@ covers each case. Bench runs are named by their ``+test`` argument.
    * - 6
      - SRAM clock to output of 5.23 ns leaves about 0.44 ns. A 0.3 ns skew or a gate on the output fails the read path.
      - minor
-     - Every SRAM output goes straight into a capture flop beside the pins, with a clock gate where the flop must hold. Skew between an SRAM and its capture flops within 0.1 ns. Accumulation writes at t+3.
-     - Placed and routed slow-corner timing of every SRAM read path (run records)
+     - Every SRAM output goes straight into a capture flop beside the pins, with a clock gate where the flop must hold. Skew between an SRAM and its capture flops within 0.1 ns, with no intended offset: the clock tree stage brings each SRAM's clock pins to the mean arrival of its capture flops. Accumulation writes at t+3.
+     - Placed and routed slow-corner timing of every SRAM read path (run records), and the flat run's SRAM to capture figure, which is not yet within 0.1 ns (``signoff/pending``, run record "Clock balance across the hierarchy and at the SRAMs")
    * - 7
      - A partition sees the new phase only with the delayed data, so the 48-cycle bound cannot hold at a partition pin.
      - minor
