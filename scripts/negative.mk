@@ -121,19 +121,22 @@ negative-four-state:
 
 # CLOCK TRUNK
 # The first Metal5 segment of the partition's root clock net is tapered to the layer's default
-# width, while the net keeps its rule.
+# width, while the net keeps its rule, and its first Metal5 segment longer than 50 um is put
+# on Metal2, far from any pin.
 negative-trunk:
 	@rm -rf $(WORK) && mkdir -p $(WORK)
 	@$(call negative_inputs,trunk,$(TRUNK_PART_DEF))
 	@cp $(TRUNK_PART_DEF) $(WORK)/final.def
 	@awk '/^ *- clock_root_net /{net = 1} \
 	  net && !narrowed && /NEW Metal5 \(/{sub(/NEW Metal5 \(/, "NEW Metal5 TAPER ("); narrowed = 1} \
+	  net && !lowered && $$1 == "NEW" && $$2 == "Metal5" && $$3 == "(" && $$7 == "(" && $$8 != "*" && \
+	    ($$8 - $$4 > 50000 || $$4 - $$8 > 50000) {sub(/NEW Metal5 \(/, "NEW Metal2 ("); lowered = 1} \
 	  /;$$/{net = 0} {print}' $(WORK)/final.def > $(WORK)/narrowed.def
 	@$(call negative_changed,trunk,$(WORK)/final.def,$(WORK)/narrowed.def)
 	@status=0; \
 	LEVEL=lira_part DEF=$(WORK)/narrowed.def $(NEGATIVE_OPENROAD) scripts/trunk_width.tcl \
 	  > $(WORK)/check.log 2>&1 || status=$$?; \
-	$(call negative_verdict,trunk,'^clock_root_net .* 1 segments under twice the minimum width')
+	$(call negative_verdict,trunk,'^clock_root_net .* 1 shapes below Metal3 away from pins; 1 segments under twice the minimum width')
 
 # FLAT TIMING
 # Both levels' slow parasitics from their last sign-off runs are read at four times their

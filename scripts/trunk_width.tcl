@@ -4,7 +4,7 @@ set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}
 set buffer_levels [expr {[info exists ::env(TRUNK_LEVELS)] ? $::env(TRUNK_LEVELS) : 2}]
 set buffer_masters {sg13g2_buf_* sg13g2_inv_*}
 set lowest_layer Metal3
-set pin_reach 1.0    ;# um around a pin that its via stack may use below the lowest layer
+set pin_reach 1.0    ;# um around a pin's cell that the pin's access may use below the lowest layer
 
 proc fail {message} {
   puts "trunk width $::level FAIL: $message"
@@ -162,12 +162,20 @@ proc minimum_width {layer} {
   return [expr {max([$layer getMinWidth], [$layer getWidth])}]
 }
 
+# A pin's access is the stack and jog that the router takes from the pin up to the first track
+# that it can use on the lowest layer. Where the track over a standard cell's pin is taken, as
+# by the cell's own output wire, the jog runs across the cell, so it is bounded by the cell's
+# outline. A block's or SRAM's pin is bounded by the pin itself.
 proc near_pin {net box} {
   set reach [expr {round($::pin_reach * $::dbu)}]
   lassign $box x0 y0 x1 y1
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [$iterm getBBox]
+    if {[[[$iterm getInst] getMaster] isCore]} {
+      lappend pins [[$iterm getInst] getBBox]
+    } else {
+      lappend pins [$iterm getBBox]
+    }
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getBBox]
@@ -175,6 +183,21 @@ proc near_pin {net box} {
   foreach pin $pins {
     if {$x0 >= [$pin xMin] - $reach && $x1 <= [$pin xMax] + $reach &&
         $y0 >= [$pin yMin] - $reach && $y1 <= [$pin yMax] + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The router adds patches of the minimum width at vias and jogs. One that lies wholly inside a
+# wire of the net that is wide enough on the same layer adds no narrow conductor.
+proc covered {box layer wide shapes} {
+  lassign $box x0 y0 x1 y1
+  foreach entry $shapes {
+    lassign $entry other other_box other_width
+    lassign $other_box ox0 oy0 ox1 oy1
+    if {$other eq $layer && $other_width >= $wide &&
+        $x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1} {
       return 1
     }
   }
@@ -203,6 +226,7 @@ dict for {name entry} $trunk {
     $iterator begin $wire
     set low_shapes 0
     set narrow 0
+    set shapes {}
     while {[$iterator getNextPath $path]} {
       while {[$iterator getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
@@ -221,15 +245,22 @@ dict for {name entry} $trunk {
         if {[$shape isVia]} {
           continue
         }
-        set width [expr {min([$shape getDX], [$shape getDY])}]
-        set layer_name [$layer getName]
-        if {![dict exists $widths $layer_name] || $width < [dict get $widths $layer_name]} {
-          dict set widths $layer_name $width
-        }
-        # A narrow shape within reach of a pin is that pin's access, which no rule can widen.
-        if {$width < 2 * [minimum_width $layer] && ![near_pin $net $box]} {
-          incr narrow
-        }
+        lappend shapes [list $layer $box [expr {min([$shape getDX], [$shape getDY])}]]
+      }
+    }
+    foreach entry $shapes {
+      lassign $entry layer box width
+      set layer_name [$layer getName]
+      set wide [expr {2 * [minimum_width $layer]}]
+      if {$width < $wide && [covered $box $layer $wide $shapes]} {
+        continue
+      }
+      if {![dict exists $widths $layer_name] || $width < [dict get $widths $layer_name]} {
+        dict set widths $layer_name $width
+      }
+      # A narrow shape within reach of a pin is that pin's access, which no rule can widen.
+      if {$width < $wide && ![near_pin $net $box]} {
+        incr narrow
       }
     }
     if {$low_shapes} {
