@@ -143,6 +143,8 @@ class Shapes:
 def read_currents(path, shapes, order, limits, kinds, scale):
     """Every wire and via of the net with its scaled density against the derated limit."""
     items = []
+    ends = []
+    balance = collections.defaultdict(float)
     unmatched = []
     with open(path) as file:
         rows = csv.reader(file)
@@ -152,9 +154,12 @@ def read_currents(path, shapes, order, limits, kinds, scale):
         for number, row in enumerate(rows, 2):
             try:
                 layer0, x0, y0, layer1, x1, y1, current = row
+                node0, node1 = (layer0, x0, y0), (layer1, x1, y1)
                 x0, y0, x1, y1, current = (float(value) for value in (x0, y0, x1, y1, current))
             except ValueError:
                 raise Unreadable(f"{path}:{number}: cannot read '{','.join(row)}'")
+            balance[node0] -= current * 1000.0 * scale
+            balance[node1] += current * 1000.0 * scale
             if layer0 not in order or layer1 not in order:
                 raise Unreadable(f"{path}:{number}: layer {layer0} or {layer1} is no routing layer")
             milliamps = abs(current) * 1000.0 * scale
@@ -175,9 +180,17 @@ def read_currents(path, shapes, order, limits, kinds, scale):
                 raise Unreadable(f"no DCCURRENTDENSITY for {name}")
             ratio = density / (DERATED_SHARE * limits[name])
             items.append((ratio, name, density, milliamps, unit, (x0 + x1) / 2, (y0 + y1) / 2))
+            ends.append((node0, node1))
     if not items:
         raise Unreadable(f"{path} holds no segment")
-    return items, unmatched
+    return items, unmatched, balance, ends
+
+
+def continues(milliamps, ends, balance, share=0.1):
+    """Whether a segment's current goes on through the table's other segments at both of its nodes.
+    A node that does not balance is where a cell's current enters, a source, or a node whose other
+    segments the solver's table leaves out."""
+    return all(abs(balance[node]) <= share * milliamps for node in ends)
 
 
 def read_drops(path, net, supply, scale):
@@ -342,8 +355,8 @@ def main():
 
             for net in ("VDD", "VSS"):
                 shapes = Shapes(os.path.join(args.out, level, f"{net}.shapes.tsv"))
-                items, unmatched = read_currents(os.path.join(signoff_out, "ir", f"{net}.current.csv"),
-                                                 shapes, order, limits, kinds, scale)
+                items, unmatched, balance, ends = read_currents(
+                    os.path.join(signoff_out, "ir", f"{net}.current.csv"), shapes, order, limits, kinds, scale)
                 drops = read_drops(os.path.join(signoff_out, "ir", f"{net}.voltage.csv"), net, supply, scale)
                 if unmatched:
                     print(f"{level} {net}: {len(unmatched)} segments match no wire or via of the layout, "
@@ -351,8 +364,11 @@ def main():
                     failures += 1
 
                 by_layer = collections.defaultdict(list)
-                for item in items:
+                through = collections.Counter()
+                for item, nodes in zip(items, ends):
                     by_layer[item[1]].append(item)
+                    if item[0] > 1.0 and continues(item[3], nodes, balance):
+                        through[item[1]] += 1
                 for name in sorted(by_layer, key=list(kinds).index):
                     worst = max(by_layer[name])
                     ratio, _, density, milliamps, _, x, y = worst
@@ -362,6 +378,9 @@ def main():
                     print(f"{level:<10} {net:<4} {name:<10} {len(by_layer[name]):>7} {milliamps:>9.3f} "
                           f"{density:>9.3f} {DERATED_SHARE * limits[name]:>7.3f} {unit:<7} {ratio:>8.2f}  "
                           f"{f'{x:.1f} {y:.1f}':<20} {f'{over} over' if over else 'ok'}")
+                    if over:
+                        print(f"{level:<10} {net:<4} {name:<10} {through[name]} of the {over} segments over the "
+                              "limit carry a current that goes on at both ends in the solver's table")
 
                 worst_drop = max(drop for _, _, drop in drops)
                 print(f"{level:<10} {net:<4} static drop {worst_drop:.2f} mV, "
