@@ -230,6 +230,14 @@ own on sign-off's netlist and parasitics.
      - 1
      - 0
      - 7,128,406
+   * - `current_density`_, ``lira_acc``, Metal2 over the channel's rails, not kept
+     - detailed route
+     - 0.11
+     - 0
+     - 0.06
+     - 7
+     - 0
+     - 7,118,319
    * - `clock_balance`_, ``lira_part``, both SRAM clock pins on the chain
      - detailed route
      - 0.09

@@ -132,3 +132,68 @@ What is still open
   most 1.7 mA on a 6 um pin (0.05 of the limit).
 - No whole sign-off run was made on the new top layout. DRC, LVS, antenna and
   slack are unchecked on it.
+
+Metal2 over the middle channel's rails
+--------------------------------------
+
+The layout of commit 851d933, which has the ties, the reset trees and the
+fitted clock chains, was checked again with ``signoff run --only ir`` on the
+top (PASS, 406 s) and ``scripts/current_density.py``. Its Metal1 reached
+1.57 of the limit on VDD (11 segments) and 1.43 on VSS (48). Most VSS misses
+lay on the first rail of the middle channel (y = 1220.94) between x = 757 and
+889, at 0.19 to 0.25 mA each, next to the west column, whose VSS sits about
+3 mV above the channel's in the drop map.
+
+As a third attempt we laid Metal2 over the 16 rails of the middle channel
+from x = 650 to 1040 um, 0.44 um wide and joined to each rail by 1 x 3 Via1
+arrays every 7.5 um between the stacks. The layout routed with 0 router
+violations and +0.11 ns setup and +0.06 ns hold after routing. The solver's
+table then gave the Metal2 at most 0.07 mA and its Via1 arrays a few uA, while
+the Metal1 figures rose to 2.12 (VDD, 41 segments) and 2.22 (VSS, 50). The
+rail straps were therefore not kept.
+
+Reading the table segment by segment showed why. On the channel's first row
+every ``sg13g2_decap_8`` carries exactly 0.2012 mA (before the 1.25 factor) on
+the two short segments of its VSS pin tab, and nanoamps on the rail beside
+it, so the figure repeats every 3.36 um, which is the decap's width::
+
+    Metal1,834.6750,1221.3250,Metal1,835.0350,1220.9400,2.012e-04
+    Metal1,835.0350,1220.9400,Metal1,835.3750,1220.9400,2.012e-04
+    Metal1,835.3750,1220.9400,Metal1,835.7200,1221.3250,1.318e-06
+    Metal1,835.7200,1221.3250,Metal1,836.0100,1220.9400,3.286e-09
+
+A decap draws no DC current, and the currents at those nodes do not add to
+zero. Summed over all nodes, the table leaves 3.4 A unbalanced on VSS, where
+the five sources and every cell together account for at most 0.21 A (the top
+draws 105 mA). The check now
+counts, for each layer over the limit, the segments whose current goes on at
+both ends in the table. On the layout of 851d933 these are 2 of the 11 VDD
+misses and 4 of the 48 VSS misses, all of them 0.25 um pin tabs of small cells
+(``sg13g2_buf_1``, ``sg13g2_tiehi``) with 0.11 to 0.13 mA, which such a cell
+cannot draw. No 0.44 um rail segment whose current goes on at both ends is
+over the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Layout of 851d933
+     - Same, Metal2 over the channel's rails
+   * - Top Metal1, VDD, of limit
+     - 1.57 (11 over, 2 go on at both ends)
+     - 2.12 (41 over, 1)
+   * - Top Metal1, VSS, of limit
+     - 1.43 (48 over, 4)
+     - 2.22 (50 over, 5)
+   * - Top drop, VDD / VSS, at 1.25 times
+     - 0.62% / 0.70%
+     - 0.61% / 0.70%
+
+The check still fails, and the item stays open. Three attempts (the ties in
+the solver alone, the ties in the flow, the Metal2 rail straps) have not
+brought the figures under the limit, and the last one shows that the worst
+figures come from the solver's table and not from the grid. Judging the grid
+needs a current table that balances at every node, which the sign-off
+command's ir run does not give on this layout. Until then the figures stand
+as found.
