@@ -16,6 +16,11 @@ proc repair_routed_design {args} {
   repair_routed_timing {*}$args
 }
 
+# Extracted wires for the timer
+proc extract_routed_parasitics {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
 # Opens and loose ends after routing
 proc check_routed_wiring {} {
   check_wiring
