@@ -1,6 +1,7 @@
 source flow/common.tcl
 
-read_checkpoint route
+# A level with a timing ECO finishes its database.
+read_checkpoint [expr {[info exists eco_setup_margin] ? "eco" : "route"}]
 
 # TRUNK TAPER ECO
 # Narrow ways from pins on the clock trunk's rule keep to within this reach of their pins, as

@@ -20,7 +20,7 @@ FLOW_TARGETS = flow check-floorplan flow-route finish-part views-part finish-top
 
 .PHONY: flow flow-route images scan-check layout-images check-floorplan floorplan-check
 .PHONY: floorplan-part pdn-part place-part cts-part route-part finish-part views-part scan-part
-.PHONY: floorplan-top pdn-top place-top cts-top route-top finish-top scan-top
+.PHONY: floorplan-top pdn-top place-top cts-top route-top eco-top finish-top scan-top
 flow: place-part place-top layout-images
 flow-route: route-part route-top
 floorplan-part: $(PART_LAYOUT)/floorplan.odb
@@ -35,6 +35,7 @@ pdn-top: $(TOP_LAYOUT)/pdn.odb
 place-top: $(TOP_LAYOUT)/place.odb
 cts-top: $(TOP_LAYOUT)/cts.odb
 route-top: $(TOP_LAYOUT)/route.odb
+eco-top: $(TOP_LAYOUT)/eco.odb
 finish-top: $(TOP_LAYOUT)/final.gds
 layout-images: $(PART_LAYOUT)/place.png $(TOP_LAYOUT)/place.png
 images: doc/images/lira_part.png doc/images/lira_acc.png
@@ -122,10 +123,14 @@ $(TOP_LAYOUT)/route.odb $(TOP_LAYOUT)/route.def &: \
 		$(call sums,$(LAYOUT_SCRIPTS) flow/route.tcl flow/lira_acc.tcl $(TOP_LAYOUT)/cts.odb $(TOP_SDC) $(TOP_VIEWS))
 	$(call layout_stage,$(TOP_SETTINGS),route,$(REPAIR_CORNERS))
 
+$(TOP_LAYOUT)/eco.odb $(TOP_LAYOUT)/eco.def &: \
+		$(call sums,$(LAYOUT_SCRIPTS) flow/eco.tcl flow/lira_acc.tcl $(TOP_LAYOUT)/route.odb $(TOP_SDC) $(TOP_VIEWS))
+	$(call layout_stage,$(TOP_SETTINGS),eco,$(REPAIR_CORNERS))
+
 # The top's Activ and metal fill for the density rules goes into its GDS in a step of its own.
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.gds &: \
 		$(call sums,$(LAYOUT_SCRIPTS) flow/finish.tcl flow/trunk_taper.tcl flow/stream.py flow/fill.py flow/fill.json \
-		flow/lira_acc.tcl $(TOP_LAYOUT)/route.odb $(TOP_SDC) $(TOP_VIEWS) $(PART_GDS))
+		flow/lira_acc.tcl $(TOP_LAYOUT)/eco.odb $(TOP_SDC) $(TOP_VIEWS) $(PART_GDS))
 	$(call layout_stage,$(TOP_SETTINGS),finish)
 	klayout -zz -r flow/fill.py -rd gds=$(TOP_LAYOUT)/final.gds -rd rule_file=flow/fill.json \
 		-rd threads=$(PNR_THREADS) > $(TOP_LAYOUT)/fill.log 2>&1 || \

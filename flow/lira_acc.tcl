@@ -92,6 +92,14 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 # Each partition input gets a diode beside it at the top (see the routing stage).
 set block_input_diodes 1
 
+# TIMING ECO
+# The reset release from the core synchronizer to the east strip's region register crosses
+# the die through about 40 repeaters, and sign-off read it 0.13 ns later than the route stage
+# did (commit adda356). The ECO sizes up the small buffers on recovery paths under 0.3 ns.
+set eco_setup_margin 0.3
+set eco_small_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set eco_buffer sg13g2_buf_8
+
 # SCAN
 # Chains by clock, each with the scan port bits it drives.
 set scan_chains {{core_clk {16 17 18 19}} {reg_clk {20}}}

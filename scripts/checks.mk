@@ -113,11 +113,11 @@ check-four-state: $(FOUR_STATE_PART_NETLIST) $(FOUR_STATE_TOP_NETLIST)
 
 # ROUTED LAYOUTS
 # Router violations, opens and constraints that match nothing come from the finish stage, the
-# last to route. Slack comes from the route stage's reports on extracted wires, the last that
-# the flow writes. The flow times the functional clock, so a miss at a corner is listed by a
+# last to route. Slack comes from the reports on extracted wires of the last stage that times
+# the level, the top's timing ECO or else the route stage. The flow times the functional clock, so a miss at a corner is listed by a
 # pending row that covers LEVEL:slack:setup/func/CORNER (hold, recovery, removal and the
 # output checks alike), with the corner as sign-off names it.
-ROUTE_CHECK_LAYOUTS ?= lira_part=build/layout/lira_part lira_acc=build/layout/lira_acc
+ROUTE_CHECK_LAYOUTS ?= lira_part=build/layout/lira_part lira_acc=build/layout/lira_acc:eco
 ROUTE_CHECK_PENDING ?= signoff/pending
 ROUTE_CHECK_CORNERS = slow=slow_1p08V_125C fast=fast_1p32V_m40C
 route_check = python3 scripts/route_check.py $(foreach level,$(1),--level $(level)) \

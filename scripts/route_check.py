@@ -141,7 +141,7 @@ def signoff_item(path, corners):
 
 
 # ONE LEVEL
-def check_level(level, layout, messages, pending, corners):
+def check_level(level, layout, messages, pending, corners, stage="route"):
     misses = []
 
     # Router violations
@@ -166,20 +166,20 @@ def check_level(level, layout, messages, pending, corners):
         misses.append(f"{level}: {faults[0]} opens or unrouted nets in the routed wiring")
 
     # Constraints that match nothing
-    for log in ("route.log", "finish.log"):
+    for log in sorted({"route.log", f"{stage}.log", "finish.log"}):
         for number, line in enumerate(read_lines(layout / log), 1):
             if messages["empty_match"].match(line) or messages["no_effect"].match(line):
                 misses.append(f"{level}: {log}:{number}: constraint matches nothing: {line.strip()[:160]}")
 
     # Setup and hold
-    summary = read_summary(layout / "route_summary.rpt")
-    paths = read_paths(layout / "route_timing.rpt")
+    summary = read_summary(layout / f"{stage}_summary.rpt")
+    paths = read_paths(layout / f"{stage}_timing.rpt")
     for late, key in ((True, "worst slack max"), (False, "worst slack min")):
         kind = "setup" if late else "hold"
         worst = summary[key]
         group = [p for p in paths if (p["type"] == "max") == late]
         if not group:
-            raise CheckError(f"{layout}/route_timing.rpt has no {kind} path")
+            raise CheckError(f"{layout}/{stage}_timing.rpt has no {kind} path")
         reported = min(p["slack"] for p in group)
         print(f"{level} routed {kind} slack: {worst:.2f} ns (summary), {reported:.3f} ns (worst reported path)")
         if abs(round(reported, 2) - worst) > 0.011:
@@ -188,7 +188,7 @@ def check_level(level, layout, messages, pending, corners):
             continue
         failing = [p for p in group if p["slack"] < 0]
         if not failing:
-            raise CheckError(f"{level}: {kind} slack is {worst} ns, but route_timing.rpt lists no failing path")
+            raise CheckError(f"{level}: {kind} slack is {worst} ns, but {stage}_timing.rpt lists no failing path")
         for item in sorted({signoff_item(p, corners) for p in failing}):
             worst_item = min(p["slack"] for p in failing if signoff_item(p, corners) == item)
             endpoint = min((p for p in failing if signoff_item(p, corners) == item), key=lambda p: p["slack"])
@@ -204,7 +204,8 @@ def check_level(level, layout, messages, pending, corners):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", action="append", required=True, metavar="NAME=LAYOUT_DIR")
+    parser.add_argument("--level", action="append", required=True, metavar="NAME=LAYOUT_DIR[:STAGE]",
+                        help="a level, its layout folder and the last stage that times it (route if not given)")
     parser.add_argument("--messages", required=True, type=Path)
     parser.add_argument("--pending", required=True, type=Path)
     parser.add_argument("--corner", action="append", required=True, metavar="FLOW=SIGNOFF")
@@ -220,8 +221,9 @@ def main():
         return 1
     for level_arg in args.level:
         level, layout = level_arg.split("=", 1)
+        layout, _, stage = layout.partition(":")
         try:
-            misses = check_level(level, Path(layout), messages, pending, corners)
+            misses = check_level(level, Path(layout), messages, pending, corners, stage or "route")
         except CheckError as error:
             print(f"MISS: {level} cannot be checked: {error}")
             failed = True
