@@ -6,10 +6,9 @@ its four partitions and 28 SRAMs inside. These notes give what the chip owner
 needs to place it, feed it, clock it, time it and test it. The ports and
 registers themselves are specified in the Lira-ACC interface document.
 
-The figures come from the layouts that the flow of commit 4381a69 builds, the
-last whole sign-off run of each level on those layouts, and ``make handoff`` at
-commit 45ffdc4 on them. They are those of the current build. The release
-run rebuilds every view from its own layouts and refreshes these figures.
+The figures come from the run of release 1.0 (commit b2346a9): the
+layouts that its flow builds from a clean checkout, the whole sign-off run of
+each level on them, and ``make handoff`` on the same layouts.
 
 Hand-off views
 --------------
@@ -57,7 +56,7 @@ analysis, so the chip's analysis of a mode reads that mode's model.
 The fast corner pairs the cells at -40 C with the SRAMs' only fast view, at
 -55 C. The SPEF comes from the flow's extraction, whose rules for the kit hold
 one model, so the three corners' files carry the same values. Sign-off's own
-extraction scales the wire capacitance by corner (590.6 pF slow, 464.0 pF fast
+extraction scales the wire capacitance by corner (613.7 pF slow, 482.2 pF fast
 on the top).
 
 Outline and pins
@@ -135,7 +134,7 @@ the outer bus to the edge. The chip grid must therefore reach VSS on the north
 edge and VDD on the south edge on TopMetal1.
 
 The currents below are those of sign-off's ir run of the top, at the power of
-the dense part of the workload (567.7 mW at the typical corner, 1.20 V), and at
+the dense part of the workload (575.1 mW at the typical corner, 1.20 V), and at
 1.25 times it, the load that the power grid is held to.
 
 .. list-table::
@@ -153,93 +152,95 @@ the dense part of the workload (567.7 mW at the typical corner, 1.20 V), and at
      - north
      - TopMetal2
      - 470.0
-     - 60.2
-     - 75.3
-     - 12.7%
+     - 62.5
+     - 78.2
+     - 13.1%
    * - VDD
      - north
      - TopMetal2
      - 1,790.0
-     - 121.0
-     - 151.3
-     - 25.6%
+     - 122.2
+     - 152.7
+     - 25.5%
    * - VDD
      - north
      - TopMetal2
      - 3,110.0
-     - 121.0
-     - 151.3
-     - 25.6%
+     - 122.2
+     - 152.7
+     - 25.5%
    * - VDD
      - south
      - TopMetal1
      - 780.0
-     - 74.9
-     - 93.6
+     - 75.6
+     - 94.4
      - 15.8%
    * - VDD
      - south
      - TopMetal1
      - 2,700.0
-     - 95.8
-     - 119.8
-     - 20.3%
+     - 96.8
+     - 121.0
+     - 20.2%
    * - VSS
      - north
      - TopMetal1
      - 550.0
-     - 82.2
-     - 102.8
-     - 17.4%
+     - 79.8
+     - 99.8
+     - 16.7%
    * - VSS
      - north
      - TopMetal1
      - 1,870.0
-     - 138.7
-     - 173.4
-     - 29.3%
+     - 139.2
+     - 174.0
+     - 29.1%
    * - VSS
      - north
      - TopMetal1
      - 3,190.0
-     - 138.7
-     - 173.4
-     - 29.3%
+     - 139.1
+     - 173.9
+     - 29.0%
    * - VSS
      - south
      - TopMetal2
      - 700.0
-     - 34.5
-     - 43.1
-     - 7.3%
+     - 41.8
+     - 52.3
+     - 8.7%
    * - VSS
      - south
      - TopMetal2
      - 2,620.0
-     - 78.8
-     - 98.5
-     - 16.7%
+     - 79.2
+     - 99.0
+     - 16.5%
 
-Each net carries 473.0 mA at the workload and 591.2 mA at 1.25 times it. The
+Each net carries 479.2 mA at the workload and 599.0 mA at 1.25 times it. The
 taps were held at the chip's supply voltage, so the chip's own drop up to the
 taps comes on top of the block's. The static drop of the top at the workload
-is 0.73% on VSS and 0.66% on VDD (sign-off, limit 1.12%), and the partition's
-0.14% (limit 0.48%).
+is 0.66% on VSS and 0.57% on VDD (sign-off, limit 1.12%), and the partition's
+0.12% on VDD and 0.11% on VSS (limit 0.48%).
 
 Current density is judged at 1.25 times the workload against 0.42 of the LEF
 DC limit, which is 70% of the limit after the 0.6 derate for fifteen years at
 125 C junction, since the instrument never powers down. Outside Metal1 the
-top reaches at most 0.64 of that derated limit (TopMetal2 of VSS beside a
-south tap), and its vias 0.28. Its Metal1 rails are over it (see the open
-items). ``supply/summary.txt`` gives every layer and via of both levels.
+top reaches at most 0.65 of that derated limit (TopMetal2 of VSS beside a
+south tap), and its vias 0.25. Its VSS Metal1 reaches 0.97, and its VDD
+Metal1 1.16 in six cells' pin tabs (see the open items). The partition reaches
+0.77 on Metal1 and 0.12 on its vias. ``supply/summary.txt`` gives every layer
+and via of both levels.
 
 Power
 -----
 
-The block draws 567.7 mW at the typical corner over the dense part of the
+The block draws 575.1 mW at the typical corner over the dense part of the
 ``workload`` bench run (137,217 to 162,811 ns: back-to-back pushes of
 full-scale samples with ``evt_in`` toggling), of which each partition takes
-110.5 mW. The partitions and the top's SRAMs together take 480.3 mW. These
+112.2 mW. The partitions and the top's SRAMs together take 486.9 mW. These
 are sign-off's figures for the two levels.
 
 Clocks
@@ -257,28 +258,28 @@ Clocks
      - Mean arrival slow, typical, fast (ns)
    * - ``core_clk``
      - 6.45 ns, 40 ns in ``shift``
-     - 2.29 to 2.99
-     - 1.46 to 1.96
-     - 0.99 to 1.36
-     - 2.72, 1.73, 1.18
+     - 2.29 to 2.94
+     - 1.47 to 1.89
+     - 1.00 to 1.30
+     - 2.56, 1.63, 1.12
    * - ``reg_clk``
      - 50 ns, 40 ns in ``shift``
-     - 0.13 to 0.14
-     - 0.10
-     - 0.07 to 0.08
-     - 0.23, 0.15, 0.11
+     - 0.24 to 0.25
+     - 0.16 to 0.17
+     - 0.12
+     - 0.30, 0.19, 0.13
 
 Insertion is the models' clock tree path to the top's registers, early to
 late, at an input transition of 0.04 ns. The mean arrival is sign-off's, over
 the top's registers. Flat timing across both levels, with the partitions'
-registers, gives a latest core_clk arrival of 3.45 ns slow and 1.63 ns fast
-and a skew of 0.909 ns at the slow corner (see the open items). The slow
-functional model gives a least period of 6.318 ns for ``core_clk``.
+registers, gives a latest core_clk arrival of 3.26 ns slow and 1.51 ns fast
+and a skew of 0.716 ns at the slow corner (limit 0.8 ns). The slow
+functional model gives a least period of 6.404 ns for ``core_clk``.
 
 Every port budget is taken against the mean arrival of the block's registers,
 not against the edge at the clock pin. The chip's tree must therefore clock the
 chip's registers at each interface that much later than the block's clock pin,
-at each corner (2.72 ns slow for ``core_clk``). The models carry the clock
+at each corner (2.56 ns slow for ``core_clk``). The models carry the clock
 tree path, so a chip analysis with propagated clocks balances against it
 directly. ``reg_clk`` is asynchronous to ``core_clk`` and the block
 synchronizes every crossing, so the two need no balance.
@@ -393,8 +394,9 @@ speed:
 #. Hold ``test_mode`` and ``scan_en`` low, run ``core_clk`` at up to 155 MHz,
    and raise ``mbist_en``.
 #. Wait for ``mbist_done``. March C- takes ten operations a word, 2,560
-   cycles on the 256-word SRAMs, and ``mbist_done`` rises within 3,000 cycles
-   of ``mbist_en``.
+   cycles on the 256-word SRAMs, and ``mbist_done`` rises at the 2,569th
+   rising edge of ``core_clk`` counted from the first at which ``mbist_en`` is
+   high.
 #. Read ``mbist_fail`` while ``mbist_done`` is high. A 1 means a fault in some
    SRAM.
 #. Lower ``mbist_en`` and apply a core reset before functional use. The test
@@ -422,21 +424,23 @@ one, the comparison failed with 999 misses and a largest difference of 3.01 ns
      - Setup, model minus flat (ns)
      - Hold, model minus flat (ns)
    * - ``adc_*``, ``evt_*``, ``sum_*``, ``reg_*``, ``mbist_*``
-     - 0 to +0.12
-     - 0 to +0.11
+     - 0 to +0.14
+     - -0.02 to +0.11
    * - ``scan_in``, ``scan_out``
-     - -0.32 to +0.08
-     - 0 to +0.39
+     - -0.40 to +0.07
+     - 0 to +0.36
    * - ``core_rst_n``, ``reg_rst_n``, not judged
-     - +0.07 to +3.85
+     - +0.11 to +3.66
      - not timed
 
 A positive difference means the model reads more slack than flat timing. The
-largest difference that is judged is +0.39 ns, on the hold check of
-``scan_out[1]`` at the slow corner. Every mode gives the same differences,
+largest difference that is judged is -0.40 ns, on the setup check of
+``scan_out[14]`` at the slow corner, where the model reads less slack than
+flat timing, and the largest optimistic one is +0.36 ns, on the hold check of
+``scan_out`` at the slow corner. Every mode gives the same differences,
 because the modes change budgets and constants but not these paths' delays. On
-the functional ports the model reads up to 0.12 ns optimistic, so the chip
-should keep that much in hand at the block's ports. The scan ports of
+the functional ports the model reads up to 0.14 ns optimistic (setup of
+``reg_req``), so the chip should keep that much in hand at the block's ports. The scan ports of
 chains 0 to 15 run through the partitions, whose own views stand inside the
 top's model, and differ most. Both runs are timed in OpenSTA, while the models
 are written by the layout flow's own timer, so the differences include any gap
@@ -446,7 +450,7 @@ The models leave out:
 
 - the reset pins' bound of one period that ignores clock latency. A model
   holds their recovery checks at its clock pin with the insertion delay
-  credited, so it reads ``core_rst_n`` up to 3.85 ns optimistic (``shift``,
+  credited, so it reads ``core_rst_n`` up to 3.66 ns optimistic (``func``,
   slow). The chip must time these pins by the bound above;
 - every path exception with ``-through`` or ``-to``, such as the crossings'
   bounds, which the model writer drops with a warning that the model may be
@@ -459,29 +463,25 @@ The models leave out:
 Open items
 ----------
 
-These stand as misses in the current build, each with its figure. The release
-run refreshes them.
+These stand as misses of the release run, each with its figure.
 
-- Current density on the top's Metal1 rails is 1.58 (VDD, 31 segments) and
-  1.57 (VSS, 39 segments) times 0.42 of the LEF DC limit at 1.25 times the
-  workload, in the west column's densest logic and at the east end of the
-  middle channel. Every other layer and via of both levels is within it
-  (``make check-em``, and ``supply/summary.txt`` of the hand-off run).
-- Flat timing across the levels (``make check-flat`` on the sign-off runs of
-  both levels): skew 0.909 ns at the slow corner (limit
-  0.8 ns), SRAM clock to capture flops 0.528 ns slow and 0.257 ns fast (limit
-  0.1 ns), setup -0.253 ns in ``func`` and ``bist`` inside the partitions'
-  filter, -1.289 ns in ``shift`` on the test-mode reset path from
-  ``core_rst_n`` through a partition, and hold -0.007 ns fast inside the
-  partitions. The levels' own sign-off runs pass the same paths. Insertion
-  delay, 3.45 ns, is within its limit of 5.1 ns.
-- The locked size limit of the top misstates its planned cell count. It has
-  no bearing on integration.
+- Current density on the top's VDD Metal1 is 1.16 times 0.42 of the LEF DC
+  limit at 1.25 times the workload, on six segments, each inside a cell's pin
+  tab at a node where the solver's current table does not balance. No segment
+  over the limit carries a current that goes on at both ends of that table.
+  Every other layer and via of both levels is within the limit (``make
+  check-em``, and ``supply/summary.txt``).
+- SRAM clock to capture flops is up to 0.163 ns at the slow corner against
+  the plan's 0.1 ns (0.091 ns fast), at the partitions' accumulation SRAMs.
+  Every SRAM read path has positive slack at sign-off, and the tightest are
+  the top's delay SRAMs at +0.015 ns (``u_delay_buffer.rd_word``) and the
+  partition's sum SRAMs at +0.120 ns. The chip's own timing of the block's
+  ports is not affected.
 - The specification asks for five TopMetal2 taps a rail. VSS on the north
   edge and VDD on the south edge are TopMetal1 pins, as described under
   Supply.
 - The abstract was not compared with the GDS by any tool, and no chip-level
   routing was tried against it.
 
-The last whole sign-off runs of both levels gave SIGNOFF PASS, but the block
-is not signed off while the first two items stand.
+Both levels gave SIGNOFF PASS in the release run, but the block is not signed
+off against its specification while the first two items stand.

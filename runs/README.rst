@@ -286,6 +286,46 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,114,683
+   * - `release_1_0`_, ``lira_part``, first release run (adda356)
+     - sign-off
+     - 0.120
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 999,530
+   * - `release_1_0`_, ``lira_acc``, first release run (adda356)
+     - sign-off
+     - -0.013
+     - -0.013
+     - 0.098
+     - 
+     - 0
+     - 7,123,942
+   * - `release_1_0`_, ``lira_acc``, timing ECO on the routed top
+     - ECO, detailed route
+     - 0.05
+     - 0
+     - 0.08
+     - 
+     - 0
+     - 7,124,202
+   * - `release_1_0`_, ``lira_part``, release run (b2346a9)
+     - sign-off
+     - 0.120
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 999,530
+   * - `release_1_0`_, ``lira_acc``, release run (b2346a9)
+     - sign-off
+     - 0.015
+     - 0
+     - 0.098
+     - 
+     - 0
+     - 7,124,202
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -300,3 +340,4 @@ own on sign-off's netlist and parasitics.
 .. _current_density: current_density.rst
 .. _clock_balance: clock_balance.rst
 .. _reset_paths: reset_paths.rst
+.. _release_1_0: release_1_0.rst

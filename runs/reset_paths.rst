@@ -128,3 +128,13 @@ Not met or not run
   of either level was not run on it. On the same flow's layouts, equivalence
   of both final netlists with the RTL (``make equiv``), the scan shift through
   all 4 and 21 chains (``make scan-check``) and the floorplan check passed.
+
+Later
+-----
+
+The first release run (commit adda356) missed recovery at the slow corner by
+0.013 ns on the top's release from the core synchronizer to the east strip's
+``region_rst_q[5]``, which the route stage had read at +0.12 ns. A timing ECO
+on the routed top now sizes up the small repeaters on such paths, and the
+release run (commit b2346a9) gives +0.399 ns for the top's worst recovery in
+``func`` and +0.600 ns in ``shift``. See the record "Release 1.0 run".

@@ -2,9 +2,10 @@ Supply maps
 ===========
 
 These pictures are drawn by ``scripts/current_density.py`` (``make check-em``)
-from sign-off's ir runs (``signoff run --only ir``). The top's maps are of its
-layout with the Metal5 ties (flow of commit 01a32e0), and the partition's are
-of its layout of commit 4381a69, fed at the top's TopVia2 cuts (commit
-bca7a90). The current density is scaled to 1.25 times the workload and shown
-against 0.42 of the LEF DC limit, and white marks a segment above it. The run
-and its figures are in ``runs/current_density.rst``.
+from the whole sign-off runs of both levels in the release 1.0 run (commit
+b2346a9), with the partition fed at the top's TopVia2 cuts. The current
+density is scaled to 1.25 times the workload and shown against 0.42 of the
+LEF DC limit, and white marks a segment above it. The maps of the earlier
+grids stay in the history of this folder (commit 7d04d24 holds the top with
+its first Metal5 ties). The runs and their figures are in
+``runs/current_density.rst``.
