@@ -6,7 +6,7 @@ ECO_SRC = $(ECO)/src
 ECO_PATCHES ?= eco/rtl.patch eco/bench.patch eco/model.patch
 ECO_NEW_TESTS = saturation
 ECO_CASES = $(ECO_NEW_TESTS:%=eco/cases/%.hex)
-ECO_TESTS ?= $(TESTS) $(ECO_NEW_TESTS)
+ECO_TESTS ?= $(TESTS) $(ECO_NEW_TESTS) mbist_faults_saturation
 ECO_PLUSARGS = +case_dir=$(ECO_SRC)/tests/cases +period_ns=6.45
 ECO_FILES = $(SIM_MODELS:tb/%=$(ECO_SRC)/tb/%) $(TOP_FILES:%=$(ECO_SRC)/%) $(BENCH_FILES:%=$(ECO_SRC)/%)
 
@@ -16,17 +16,38 @@ ECO_FILES = $(SIM_MODELS:tb/%=$(ECO_SRC)/tb/%) $(TOP_FILES:%=$(ECO_SRC)/%) $(BEN
 # A patch that does not apply exactly stops the target.
 eco_apply = for patch in $(2); do patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch; done
 
-eco-src:
+# The copy is made again when the content of a patch or a copied file changes.
+ECO_SRC_STAMP := $(call stamp,eco-src,$(ECO_PATCHES) $(ECO_CASES) tests/cases/mbist_faults.hex \
+	$(shell find rtl tb model tests/cases tests/model -type f | sort))
+ECO_PART_FILES = $(PART_FILES:%=$(ECO_SRC)/%)
+ECO_TOP_FILES = $(TOP_FILES:%=$(ECO_SRC)/%)
+
+eco-src: $(ECO)/files.f
+
+$(ECO)/files.f: $(ECO_SRC_STAMP)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases tests/model $(ECO_SRC)/tests/
 	$(call eco_apply,$(ECO_SRC),$(ECO_PATCHES))
-	printf '%s\n' $(ECO_FILES) > $(ECO)/files.f
-
-# The bench's copy also holds the new scenarios.
-eco-bench: eco-src
 	cp $(ECO_CASES) $(ECO_SRC)/tests/cases/
+	$(eco_merged_case)
+	printf '%s\n' $(ECO_FILES) > $@
+
+$(ECO_PART_FILES) $(ECO_TOP_FILES): $(ECO)/files.f ;
+
+# The bench's copy also holds the new scenarios. Sign-off runs a bench twelve times at most, so
+# its runs take the saturation scenario after mbist_faults, the shortest, in one run.
+ECO_MERGED_CASE = $(ECO_SRC)/tests/cases/mbist_faults_saturation.hex
+define eco_merged_case
+{ echo "// mbist_faults, then saturation, as one run; written by eco/eco.mk"; \
+  grep -v '^//' tests/cases/mbist_faults.hex | sed '$$d'; \
+  grep -v '^//' eco/cases/saturation.hex; } > $(ECO_MERGED_CASE)
+tail -n 1 tests/cases/mbist_faults.hex | grep -qx '0\{40\}' || \
+	{ echo "mbist_faults.hex does not end with the end command"; exit 1; }
+endef
+
+eco-bench: eco-src
 
 # MODEL
 eco-model: eco-src
@@ -122,3 +143,182 @@ eco-mutants: eco-bench
 	  fi; \
 	done; \
 	exit $$survived
+
+# SYNTHESIS OF THE CHANGED RTL
+# The same script and constraints as the release's synthesis, on the patched copy.
+ECO_SYNTH = $(ECO)/synth
+
+$(ECO_SYNTH)/lira_part/lira_part.v: $(call sums,$(ECO_PART_FILES) constraints/lira_part.sdc $(SYNTH_COMMAND_FILES))
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_PART_FILES) > $(@D)/files.f
+	$(call synthesize,lira_part,$(@D)/files.f,constraints/lira_part.sdc,$(@D))
+
+$(ECO_SYNTH)/lira_acc/lira_acc.v: $(call sums,$(ECO_TOP_FILES) constraints/lira_acc.sdc $(SYNTH_COMMAND_FILES))
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_FILES) > $(@D)/files.f
+	$(call synthesize,lira_acc,$(@D)/files.f,constraints/lira_acc.sdc,$(@D),lira_part)
+
+.PHONY: eco-synth eco-part eco-top eco-layout eco-signoff eco-checks eco-scan eco-handoff
+eco-synth: $(ECO_SYNTH)/lira_part/lira_part.v $(ECO_SYNTH)/lira_acc/lira_acc.v
+
+# CONES
+# The changed logic of each level, from the release's netlist, the changed RTL's netlist and the
+# release's routed netlist. The endpoints that the patch changes are named; every other
+# endpoint must keep its function.
+ECO_CONES = $(ECO)/cones
+ECO_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach master,1P_256x64 1P_64x64 2P_256x32,$(ECO_KIT)/sg13g2_sram/lef/RM_IHPSG13_$(master)_c2_bm_bist.lef)
+ECO_LIB = $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_ENDPOINTS_lira_part = 'u_accum.u_accum_p*.u_macro/A_DIN*'
+ECO_ENDPOINTS_lira_acc = 'u_settings.acc_rdata[6]$$_DFFE_PP_/D'
+
+# $(call eco_cones,LEVEL,ROUTED_NETLIST,EXTRA_LEFS)
+eco_cones = mkdir -p $(ECO_CONES) && python3 flow/eco_cones.py --top $(1) --old build/synth/$(1)/$(1).v \
+	--new $(ECO_SYNTH)/$(1)/$(1).v --routed $(2) $(foreach lef,$(ECO_LEFS) $(3),--lef $(lef)) --lib $(ECO_LIB) \
+	$(foreach point,$(ECO_ENDPOINTS_$(1)),--endpoint $(point)) --tcl $(ECO_CONES)/$(1).tcl \
+	--summary $(ECO_CONES)/$(1).json
+
+$(ECO_CONES)/lira_part.tcl: $(call sums,flow/eco_cones.py build/synth/lira_part/lira_part.v \
+		$(ECO_SYNTH)/lira_part/lira_part.v $(PART_LAYOUT)/final.v)
+	$(call eco_cones,lira_part,$(PART_LAYOUT)/final.v)
+
+$(ECO_CONES)/lira_acc.tcl: $(call sums,flow/eco_cones.py build/synth/lira_acc/lira_acc.v \
+		$(ECO_SYNTH)/lira_acc/lira_acc.v $(TOP_LAYOUT)/final.v $(PART_LEF))
+	$(call eco_cones,lira_acc,$(TOP_LAYOUT)/final.v,$(PART_LEF))
+
+# LAYOUT
+# Each level's ECO starts from the release's finished database and writes its final database,
+# netlist, GDS, scan chains and the frozen check's exceptions; the partition then writes its
+# views, one corner a session. The top's fill goes into its GDS as in the release.
+ECO_LAYOUT = $(ECO)/layout
+ECO_PART = $(ECO_LAYOUT)/lira_part
+ECO_TOP = $(ECO_LAYOUT)/lira_acc
+ECO_PART_LEF = $(ECO_PART)/lira_part.lef
+ECO_PART_LIBS = $(ECO_PART)/lira_part_slow.lib $(ECO_PART)/lira_part_typ.lib $(ECO_PART)/lira_part_fast.lib
+
+# $(call eco_stage,LEVEL,SCRIPT,LOG,SETTINGS)
+eco_stage = mkdir -p $(ECO_LAYOUT)/$(1) && LEVEL=$(1) OUT_DIR=$(ECO_LAYOUT)/$(1) $(4) THREADS=$(PNR_THREADS) \
+	$(PNR) flow/$(2).tcl > $(ECO_LAYOUT)/$(1)/$(3).log 2>&1 || \
+	{ tail -n 20 $(ECO_LAYOUT)/$(1)/$(3).log; echo "$(1) $(3) stopped"; exit 1; }
+
+ECO_PART_SETTINGS = SDC=$(PART_SDC) START_DB=$(PART_LAYOUT)/final.odb START_CHAINS=$(PART_LAYOUT)/scan_chains.txt \
+	PATCH=$(ECO_CONES)/lira_part.tcl
+ECO_TOP_SETTINGS = SDC=$(TOP_SDC) START_DB=$(TOP_LAYOUT)/final.odb START_CHAINS=$(TOP_LAYOUT)/scan_chains.txt \
+	PATCH=$(ECO_CONES)/lira_acc.tcl BLOCK_LEFS="$(ECO_PART_LEF)" BLOCK_LIBS="$(ECO_PART)/lira_part_slow.lib" \
+	BLOCK_GDS="$(ECO_PART)/final.gds"
+ECO_OUTPUTS = final.odb final.def final.v final.gds scan_chains.txt eco_frozen.toml
+
+$(ECO_OUTPUTS:%=$(ECO_PART)/%) &: $(call sums,$(LAYOUT_SCRIPTS) flow/eco_function.tcl flow/stream.py flow/lira_part.tcl \
+		$(PART_LAYOUT)/final.odb $(PART_LAYOUT)/scan_chains.txt $(ECO_CONES)/lira_part.tcl $(PART_SDC))
+	$(call eco_stage,lira_part,eco_function,eco,$(ECO_PART_SETTINGS) CORNERS="$(REPAIR_CORNERS)")
+
+$(ECO_PART_LEF) $(ECO_PART_LIBS) &: $(call sums,$(LAYOUT_SCRIPTS) flow/views.tcl flow/lira_part.tcl $(ECO_PART)/final.odb $(PART_SDC))
+	$(call eco_stage,lira_part,views,views_slow,SDC=$(PART_SDC) CORNERS=slow)
+	$(call eco_stage,lira_part,views,views_typ,SDC=$(PART_SDC) CORNERS=typ)
+	$(call eco_stage,lira_part,views,views_fast,SDC=$(PART_SDC) CORNERS=fast)
+
+$(ECO_OUTPUTS:%=$(ECO_TOP)/%) &: $(call sums,$(LAYOUT_SCRIPTS) flow/eco_function.tcl flow/stream.py flow/fill.py \
+		flow/fill.json flow/lira_acc.tcl $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/scan_chains.txt \
+		$(ECO_CONES)/lira_acc.tcl $(TOP_SDC) $(ECO_PART_LEF) $(ECO_PART_LIBS) $(ECO_PART)/final.gds)
+	$(call eco_stage,lira_acc,eco_function,eco,$(ECO_TOP_SETTINGS) CORNERS="$(REPAIR_CORNERS)")
+	klayout -zz -r flow/fill.py -rd gds=$(ECO_TOP)/final.gds -rd rule_file=flow/fill.json \
+		-rd threads=$(PNR_THREADS) > $(ECO_TOP)/fill.log 2>&1 || \
+		{ tail -n 20 $(ECO_TOP)/fill.log; echo "lira_acc fill stopped"; exit 1; }
+
+eco-part: $(ECO_OUTPUTS:%=$(ECO_PART)/%) $(ECO_PART_LEF) $(ECO_PART_LIBS)
+eco-top: $(ECO_OUTPUTS:%=$(ECO_TOP)/%)
+eco-layout: eco-part eco-top
+
+# SIGN-OFF OF RELEASE 1.3
+# Both levels under their ECO configurations, then the project's own checks on what those runs
+# read. A failure stops nothing until the end. The run records its figures in runs/signoff.csv.
+ECO_SIGNOFF_PART = build/signoff/lira_part-eco
+ECO_SIGNOFF_TOP = build/signoff/lira_acc-eco
+ECO_CHECKS = $(ECO)/checks
+ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECK_PART_OUT=$(ECO_SIGNOFF_PART) CHECK_TOP_OUT=$(ECO_SIGNOFF_TOP) \
+	CHECK_PART_LEF=$(ECO_PART_LEF) TRUNK_PART_DEF=$(ECO_PART)/final.def TRUNK_TOP_DEF=$(ECO_TOP)/final.def \
+	UTIL_PART_DEF=$(ECO_PART)/final.def UTIL_TOP_DEF=$(ECO_TOP)/final.def UTIL_PART_LEF=$(ECO_PART_LEF)
+ECO_OWN_CHECKS = eco-verify eco-scan eco-equiv eco-four-state-netlists eco-release-checks
+
+eco-signoff: eco-layout eco-src
+	failed=0; \
+	$(SIGNOFF) --record signoff/lira_part.eco.toml || failed=1; \
+	$(SIGNOFF) --record signoff/lira_acc.eco.toml || failed=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || failed=1; \
+	exit $$failed
+
+# The release's checks of flat timing, the clock trunk, current density and utilization, on the
+# ECO's layouts and sign-off runs. Utilization is read from the final layouts, fill left out.
+eco-release-checks:
+	$(MAKE) -k check-flat check-trunk check-em check-util $(ECO_CHECK_SETTINGS)
+
+# FUNCTION
+# Every endpoint of each level's final netlist against the changed RTL's netlist, by random
+# patterns: a quick test of the patch, which sign-off's equiv and rtl checks prove.
+.PHONY: eco-verify eco-four-state-netlists
+eco_verify = python3 flow/eco_verify.py --top $(1) --new $(ECO_SYNTH)/$(1)/$(1).v --final $(2) \
+	$(foreach lef,$(ECO_LEFS) $(3),--lef $(lef)) --lib $(ECO_LIB)
+
+eco-verify: $(ECO_PART)/final.v $(ECO_TOP)/final.v
+	failed=0; \
+	$(call eco_verify,lira_part,$(ECO_PART)/final.v) || failed=1; \
+	$(call eco_verify,lira_acc,$(ECO_TOP)/final.v,$(ECO_PART_LEF)) || failed=1; \
+	exit $$failed
+
+# The final netlists of both levels in four-state simulation, the top's with the partition's.
+eco-four-state-netlists: $(ECO_PART)/final.v $(ECO_TOP)/final.v
+	failed=0; \
+	python3 scripts/four_state.py --level lira_part --name eco_netlist --netlist $(ECO_PART)/final.v \
+	  --out $(ECO)/four_state --run '$(FOUR_STATE_RUN)' || failed=1; \
+	python3 scripts/four_state.py --level lira_acc --name eco_netlist --netlist $(ECO_TOP)/final.v \
+	  --netlist $(ECO_PART)/final.v --out $(ECO)/four_state --run '$(FOUR_STATE_RUN)' || failed=1; \
+	exit $$failed
+
+# SCAN SHIFT
+# Every chain of the ECO's final netlists, new registers included, shifts a pattern through.
+eco-scan: $(ECO_PART)/final.v $(ECO_PART)/scan_chains.txt $(ECO_TOP)/final.v $(ECO_TOP)/scan_chains.txt
+	$(scan_shift) --top lira_part --netlist $(ECO_PART)/final.v \
+		--chains $(ECO_PART)/scan_chains.txt --out $(ECO)/scan/lira_part
+	$(scan_shift) --top lira_acc --netlist $(ECO_TOP)/final.v --netlist $(ECO_PART)/final.v \
+		--chains $(ECO_TOP)/scan_chains.txt \
+		$(foreach part,0 1 2 3,--chains $(ECO_PART)/scan_chains.txt:u_part$(part):$(shell echo $$((4 * $(part))))) \
+		--out $(ECO)/scan/lira_acc
+
+# EQUIVALENCE
+# The final netlists against the patched RTL, as the release's equivalence targets prove theirs,
+# with hints from the changed RTL's synthesis.
+.PHONY: eco-equiv eco-equiv-part eco-equiv-top
+eco-equiv: eco-equiv-part eco-equiv-top
+eco-equiv-part eco-equiv-top: EQUIV_DIR = $(ECO)/equiv
+
+eco_equiv_synthesis_call = $(call synthesize,$(1),$(ECO_SYNTH)/$(1)/files.f,$(2),$(ECO)/equiv/$(1)/synth,$(3))
+define eco_equiv_synthesize
+mkdir -p $(ECO)/equiv/$(1)/synth
+rm -rf $(ECO)/equiv/$(1)/in/stages
+$(subst tools/synth.tcl,tools/equiv/stages.tcl $(ECO)/equiv/$(1)/in/stages tools/synth.tcl,$(eco_equiv_synthesis_call)) || \
+	{ tail -n 20 $(ECO)/equiv/$(1)/synth/synth.log; exit 1; }
+endef
+
+$(ECO)/equiv/lira_part/in/stages/ladder.txt: $(ECO_SYNTH)/lira_part/lira_part.v tools/equiv/stages.tcl
+	$(call eco_equiv_synthesize,lira_part,constraints/lira_part.sdc)
+
+$(ECO)/equiv/lira_acc/in/stages/ladder.txt: $(ECO_SYNTH)/lira_acc/lira_acc.v tools/equiv/stages.tcl
+	$(call eco_equiv_synthesize,lira_acc,constraints/lira_acc.sdc,lira_part)
+
+eco-equiv-part: $(ECO_PART)/final.v $(ECO)/equiv/lira_part/in/stages/ladder.txt
+	$(call equiv_check,lira_part,$(ECO_PART)/final.v,core_clk,$(EQUIV_PART_X),$(ECO_PART_FILES))
+
+eco-equiv-top: $(ECO_TOP)/final.v $(ECO)/equiv/lira_acc/in/stages/ladder.txt
+	$(call equiv_check,lira_acc,$(ECO_TOP)/final.v,core_clk reg_clk,$(EQUIV_TOP_X),$(ECO_TOP_FILES),lira_part)
+
+# HAND-OFF OF RELEASE 1.3
+# The release's hand-off steps on the ECO's layouts, sign-off runs and supply reading. The ECO's
+# outputs are made by the targets above and are not made again by the release's layout rules.
+ECO_HANDOFF = $(ECO)/handoff
+ECO_MADE = $(ECO_OUTPUTS:%=$(ECO_PART)/%) $(ECO_OUTPUTS:%=$(ECO_TOP)/%) $(ECO_PART_LEF) $(ECO_PART_LIBS)
+
+eco-handoff: eco-layout
+	$(MAKE) handoff PART_LAYOUT=$(ECO_PART) TOP_LAYOUT=$(ECO_TOP) HANDOFF=$(ECO_HANDOFF) \
+		HANDOFF_SIGNOFF_PART=$(ECO_SIGNOFF_PART) HANDOFF_SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
+		CHECKS=$(ECO_CHECKS) CHECK_PART_LEF=$(ECO_PART_LEF) $(ECO_MADE:%=-o %)
