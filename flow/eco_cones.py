@@ -15,6 +15,8 @@ The patch is a Tcl file of lists that flow/eco_function.tcl applies:
   eco_cells        {name master}: new cells, registers among them
   eco_pins         {cell pin source}: the inputs of the new cells
   eco_rewires      {cell pin source}: changed inputs of cells that the database holds
+  eco_anchors      {cell registers}: the registers of the database that feed each new register,
+                   whose centre places it
   eco_borrowed     {cell pin references}: clock and reset pins of new registers, joined to the
                    net that the same pin has on the nearest of the reference registers
 A source is {new NET}, {pin CELL PIN} (the net on that pin in the database) or {port NAME}.
@@ -515,9 +517,11 @@ def main():
                 stack.extend(n for _, n in new.inputs(driver[0]))
         return found
 
+    anchors = []
     for cell in new_registers:
         connections = new.cells[cell][1]
         feeding = cone_registers(cell)
+        anchors.append((cell, sorted(set(r for r in feeding if r in routed.cells))))
         for pin in BORROWED_PINS:
             if pin not in connections:
                 continue
@@ -556,6 +560,9 @@ def main():
         out.write("}\nset eco_rewires {\n")
         for cell, pin, source in rewires:
             out.write(f"  {{{tcl_word(cell)} {pin} {{{source}}}}}\n")
+        out.write("}\nset eco_anchors {\n")
+        for cell, registers in anchors:
+            out.write(f"  {{{tcl_word(cell)} {{{' '.join(tcl_word(r) for r in registers)}}}}}\n")
         out.write("}\nset eco_borrowed {\n")
         for cell, pin, references in borrowed:
             out.write(f"  {{{tcl_word(cell)} {pin} {{{' '.join(tcl_word(r) for r in references)}}}}}\n")

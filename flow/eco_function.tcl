@@ -23,6 +23,8 @@ set block [ord::get_db_block]
 # alone; hold keeps the routing stage's margin.
 set eco_setup_margin 0.2
 set eco_hold_margin 0.1
+set eco_clock_uncertainty 0.2                 ;# setup, as the constraints give it
+set eco_new_path_margin 0.4
 set dbu [$block getDbUnitsPerMicron]
 
 # Timing of the start, on extracted wires, for the record
@@ -250,7 +252,29 @@ proc eco_pin_points {inst} {
   return $points
 }
 
-set unplaced $added
+# New registers start at the centre of the registers that feed them, since their own cones
+# run between those and their loads.
+foreach entry $eco_anchors {
+  lassign $entry name registers
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign [eco_center [eco_inst $register]] rx ry
+    set x [expr {$x + $rx}]
+    set y [expr {$y + $ry}]
+  }
+  if {[llength $registers] > 0} {
+    set inst [eco_inst $name]
+    $inst setLocation [expr {round($x / [llength $registers])}] [expr {round($y / [llength $registers])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+set unplaced {}
+foreach name $added {
+  if {[[$block findInst $name] getPlacementStatus] eq "NONE"} {
+    lappend unplaced $name
+  }
+}
 for {set round 0} {$round < 10 && [llength $unplaced] > 0} {incr round} {
   set next {}
   set placed_now {}
@@ -277,6 +301,35 @@ for {set round 0} {$round < 10 && [llength $unplaced] > 0} {incr round} {
 }
 if {[llength $unplaced] > 0} {
   error "eco: [llength $unplaced] new cells connect to nothing placed, such as [lindex $unplaced 0]"
+}
+# Then each new logic cell moves to the centre of all its neighbours, new ones included, over
+# some rounds, which shortens the nets between new cells.
+set anchored {}
+foreach entry $eco_anchors {
+  lappend anchored [lindex $entry 0]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set moves {}
+  foreach name $added {
+    if {[lsearch -exact $anchored $name] >= 0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set points [eco_pin_points $inst]
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend moves $inst [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]
+  }
+  foreach {inst x y} $moves {
+    $inst setLocation $x $y
+  }
 }
 
 proc eco_lock_start {status} {
@@ -462,7 +515,29 @@ set_max_transition $flow_max_slew [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement
+# Sign-off read the new paths up to 0.37 ns slower than the flow does, and the cells of the
+# start on them are held, so the new paths' capture clock pins get that much more uncertainty
+# for setup repair alone.
+set eco_capture_pins {}
+foreach name $added {
+  set iterm [[$block findInst $name] findITerm CLK]
+  if {$iterm ne "NULL"} {
+    lappend eco_capture_pins [$iterm getName /]
+  }
+}
+foreach entry $eco_rewires {
+  set inst [eco_inst [lindex $entry 0]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+      lappend eco_capture_pins [$iterm getName /]
+    }
+  }
+}
+set eco_capture_pins [lsort -unique $eco_capture_pins]
+set_clock_uncertainty -setup [expr {$eco_clock_uncertainty + $eco_new_path_margin}] [get_pins $eco_capture_pins]
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_clock_uncertainty -setup [get_pins $eco_capture_pins]
+read_sdc $::env(SDC)
 detailed_placement
 estimate_parasitics -placement
 repair_hold $eco_hold_margin
@@ -494,6 +569,28 @@ dict for {name _} $touched_nets {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+# ROUTED REPAIR
+# The new paths again on extracted wires, with the same extra uncertainty at their capture
+# pins and the start's cells held and locked, as the release's routing stage repairs.
+eco_lock_start LOCKED
+eco_hold_start 1
+set_max_transition $flow_max_slew [current_design]
+set_clock_uncertainty -setup [expr {$eco_clock_uncertainty + $eco_new_path_margin}] [get_pins $eco_capture_pins]
+repair_routed_design -setup_margin $eco_setup_margin -hold_margin 0.05 \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -output_drc $out_dir/eco_drc.rpt]
+unset_clock_uncertainty -setup [get_pins $eco_capture_pins]
+read_sdc $::env(SDC)
+eco_hold_start 0
+eco_lock_start PLACED
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [$inst getName] ni $added &&
+      [[$inst getMaster] getType] eq "CORE"} {
+    lappend added [$inst getName]
+  }
+}
+puts "eco: [llength $added] cells added after routed repair"
 
 # MOVED CELLS
 # No cell of the start may have moved; resized cells keep their origin.
