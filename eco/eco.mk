@@ -239,7 +239,7 @@ ECO_CHECKS = $(ECO)/checks
 ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECK_PART_OUT=$(ECO_SIGNOFF_PART) CHECK_TOP_OUT=$(ECO_SIGNOFF_TOP) \
 	CHECK_PART_LEF=$(ECO_PART_LEF) TRUNK_PART_DEF=$(ECO_PART)/final.def TRUNK_TOP_DEF=$(ECO_TOP)/final.def \
 	UTIL_PART_DEF=$(ECO_PART)/final.def UTIL_TOP_DEF=$(ECO_TOP)/final.def UTIL_PART_LEF=$(ECO_PART_LEF)
-ECO_OWN_CHECKS = eco-verify eco-scan eco-equiv eco-four-state-netlists eco-release-checks
+ECO_OWN_CHECKS = eco-verify eco-negative eco-scan eco-equiv eco-four-state-netlists eco-release-checks
 
 eco-signoff: eco-layout eco-src
 	failed=0; \
@@ -322,3 +322,42 @@ eco-handoff: eco-layout
 	$(MAKE) handoff PART_LAYOUT=$(ECO_PART) TOP_LAYOUT=$(ECO_TOP) HANDOFF=$(ECO_HANDOFF) \
 		HANDOFF_SIGNOFF_PART=$(ECO_SIGNOFF_PART) HANDOFF_SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
 		CHECKS=$(ECO_CHECKS) CHECK_PART_LEF=$(ECO_PART_LEF) $(ECO_MADE:%=-o %)
+
+# PICTURE
+# The partition after its ECO with the macros and only the cells that the ECO added, the names
+# that its final DEF holds and the release's does not, fill left out.
+def_cells = awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && /^ *- / && $$3 !~ /fill/ {print $$2}' $(1) | sort
+
+$(ECO)/images/lira_part_new.txt: $(PART_LAYOUT)/final.def $(ECO_PART)/final.def
+	mkdir -p $(@D)
+	$(call def_cells,$(PART_LAYOUT)/final.def) > $(@D)/lira_part_start.txt
+	$(call def_cells,$(ECO_PART)/final.def) > $(@D)/lira_part_eco.txt
+	comm -13 $(@D)/lira_part_start.txt $(@D)/lira_part_eco.txt > $@
+
+.PHONY: eco-images
+eco-images: doc/images/lira_part_1_3.png
+
+doc/images/lira_part_1_3.png: flow/eco_image.tcl flow/common.tcl $(ECO_PART)/final.def $(ECO)/images/lira_part_new.txt
+	LEVEL=lira_part OUT_DIR=$(ECO)/images THREADS=$(PNR_THREADS) DEF=$(ECO_PART)/final.def \
+		NEW_CELLS=$(ECO)/images/lira_part_new.txt IMAGE=$@ WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/eco_image.tcl > $(ECO)/images/image.log 2>&1 || \
+		{ tail -n 20 $(ECO)/images/image.log; exit 1; }
+
+# NEGATIVE RUNS OF THE ECO'S OWN TESTS
+# eco_verify must fail on the release's final netlist, which lacks the patch; the cones must not
+# be taken when the changed endpoints are not given. Each run passes only when the test exits
+# non-zero and prints the line that the break causes.
+.PHONY: eco-negative
+eco-negative: $(PART_LAYOUT)/final.v $(ECO_SYNTH)/lira_part/lira_part.v
+	mkdir -p $(ECO)/negative
+	status=0; $(call eco_verify,lira_part,$(PART_LAYOUT)/final.v) > $(ECO)/negative/verify.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^eco verify lira_part: .* 256 differ, 36 missing$$' $(ECO)/negative/verify.log; then \
+	  echo "negative eco-verify: PASS (the release's netlist fails: $$(tail -n 1 $(ECO)/negative/verify.log))"; \
+	else echo "negative eco-verify: FAIL"; tail -n 3 $(ECO)/negative/verify.log; exit 1; fi
+	status=0; python3 flow/eco_cones.py --top lira_part --old build/synth/lira_part/lira_part.v \
+	  --new $(ECO_SYNTH)/lira_part/lira_part.v --routed $(PART_LAYOUT)/final.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --lib $(ECO_LIB) --tcl $(ECO)/negative/cones.tcl --summary $(ECO)/negative/cones.json \
+	  > $(ECO)/negative/cones.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^256 endpoints differ in function but are not given' $(ECO)/negative/cones.log; then \
+	  echo "negative eco-cones: PASS (no endpoints given: $$(head -c 60 $(ECO)/negative/cones.log))"; \
+	else echo "negative eco-cones: FAIL"; tail -n 3 $(ECO)/negative/cones.log; exit 1; fi
