@@ -361,3 +361,13 @@ eco-negative: $(PART_LAYOUT)/final.v $(ECO_SYNTH)/lira_part/lira_part.v
 	if [ $$status -ne 0 ] && grep -q '^256 endpoints differ in function but are not given' $(ECO)/negative/cones.log; then \
 	  echo "negative eco-cones: PASS (no endpoints given: $$(head -c 60 $(ECO)/negative/cones.log))"; \
 	else echo "negative eco-cones: FAIL"; tail -n 3 $(ECO)/negative/cones.log; exit 1; fi
+
+# QUICK CHECKS
+# Sign-off's lock, design, bench, coverage and mutant checks of both levels under the ECO
+# configurations, on the patched copy; they need no layout.
+.PHONY: eco-check
+eco-check: eco-src
+	failed=0; \
+	$(SIGNOFF) signoff/lira_part.eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-check/part-eco || failed=1; \
+	$(SIGNOFF) signoff/lira_acc.eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-check/top-eco || failed=1; \
+	exit $$failed
