@@ -34,6 +34,7 @@ SCAN_TWINS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
+FLOP = re.compile(r"^sg13g2_s?dfrbp")
 # Pins that a new register takes from a register of the same clock and reset
 BORROWED_PINS = ("CLK", "RESET_B")
 SYMMETRIC = re.compile(r"^sg13g2_(n?and[234]|n?or[234]|xn?or2)_")
@@ -525,8 +526,11 @@ def main():
         for pin in BORROWED_PINS:
             if pin not in connections:
                 continue
+            # Flip-flops only: a clock gate's clock pin sits on a trunk net, whose clock comes
+            # a nanosecond before the registers' leaves.
             sharing = [load for load, load_pin in new.loads.get(connections[pin], [])
-                       if load_pin == pin and load in routed.cells and load not in new_registers]
+                       if load_pin == pin and load in routed.cells and load not in new_registers
+                       and FLOP.match(routed.cells[load][0])]
             if not sharing:
                 raise SystemExit(f"no register in the database shares {cell}/{pin}")
             preferred = set(feeding) & set(sharing)
