@@ -10,6 +10,29 @@ The figures come from the run of release 1.2 (commit 422e9ba): the
 layouts that its flow builds from a clean checkout, the whole sign-off run of
 each level on them, and ``make handoff`` on the same layouts.
 
+Release 1.3
+-----------
+
+Release 1.3 (commit cd845ec) is release 1.2 with saturating sums and the
+sticky bit ``STATUS.sum_saturated``, made as an ECO on release 1.2's routed
+databases. ``make eco-handoff`` writes its views to ``build/eco/handoff`` with
+the same steps, files and checks as ``make handoff`` below. For the chip owner:
+
+- Ports, pins, pin order, outline, the abstract's layers and the supply taps
+  are release 1.2's. The abstract matched the GDS: 0 misses, 586 of 586 pins.
+- The register map gains bit 6 of ``STATUS`` (read only); the Lira-ACC
+  interface gives its set and clear.
+- The timing models of the three modes and three corners are written again
+  from the ECO's layouts. Against flat timing they are +0.014 ns optimistic at most (hold of ``scan_out[20]``), -0.134 ns pessimistic at most, every mode and corner.
+- The block draws 553.1 mW at the typical corner over the dense part of
+  the workload (545.9 mW in release 1.2), with static drop 0.561% VDD, 0.842% VSS, and its
+  supply maps and current density come from the ECO's sign-off runs
+  (0.633 of the derated limit at most at the top, on Metal1).
+
+The rest of these notes gives release 1.2's figures. Release 1.3's own
+figures are those listed here and in its run record ("Release 1.3 run"); its
+hand-off's supply summary and model comparison are in ``build/eco/handoff``.
+
 Hand-off views
 --------------
 

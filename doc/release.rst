@@ -1,5 +1,54 @@
-Lira-ACC release 1.2
-====================
+Lira-ACC releases
+=================
+
+Release 1.3
+-----------
+
+Release 1.3 of Lira-ACC is release 1.2 with saturating sums, made as a
+functional ECO on release 1.2's routed databases by the flow of commit
+cd845ec. It is handed over as one hard block with the views that
+``make eco-handoff`` writes. Its figures come from one clean run, whose record
+is "Release 1.3 run" among the run records.
+
+Both levels give SIGNOFF PASS under their ECO configurations, the partition
+on 31 checks and the top on 32, and every own check of the ECO passed, so
+``make eco-signoff`` exited 0. Nothing stands in ``signoff/pending``, and
+release 1.3 is signed off.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every sum saturates at 2^31 - 1 and -2^31 instead of wrapping, and a sum at
+  a limit stays there until the drain. ``STATUS`` bit 6, ``sum_saturated``, is
+  set two edges after a transferred sum beat with a 32-bit half at a limit,
+  and cleared by ``CTRL.clear_counters`` and the core reset, as the Lira-ACC
+  interface gives it (section "Saturated sums").
+- The partition registers each half's operand signs and a limit flag of the
+  stored sum beside the sum register, and clamps on the sum-to-SRAM write path
+  (the plan, section "Accumulation"). Ports, pins and pin order of both levels
+  are unchanged; the flag is taken at the top from the sum stream's output
+  register.
+- The ECO added 1,442 cells to the partition and removed 547, and added
+  195 cells to the top and removed 28. No cell of release 1.2 moved and none was
+  resized; the clock tree is release 1.2's with 12 and 3 new registers on its
+  leaves.
+- Timing: the partition's worst setup stays the capture-to-sum path, at
+  +0.156 ns (+0.157 ns before); its worst hold, +0.075 ns, is now on the new
+  write path into the SRAMs. At the top, the worst setup path is now the new bit's read, +0.270 ns (+0.274 ns before, on the delay SRAM's read); recovery (+0.185 ns) and hold (+0.107 ns) are release 1.2's paths.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make check-route`` reads the release flow's route and finish logs and was
+  not run on the ECO; sign-off judged the ECO's routing and its stage log
+  counts no router violation.
+- The kit's extra DRC rules were not run on release 1.3's GDS.
+- The partition's hold is +0.075 ns at the fast corner, now on the clamp's
+  write path into the SRAMs.
+- Release 1.2's open items stand, but for hold, which moved as above.
+
+Release 1.2
+-----------
 
 Release 1.2 of Lira-ACC is the top ``lira_acc`` with four placed copies of
 the partition ``lira_part``, as the flow of commit 422e9ba builds them from a
@@ -13,7 +62,7 @@ and every own check passed, so ``make signoff`` exited 0. Nothing stands in
 ``signoff/pending``, and the design is signed off.
 
 What changed since release 1.1
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The design is release 1.1's. RTL, constraints, floorplan and flow are
 unchanged, and the layouts and sign-off figures are the same. The changes are
@@ -36,8 +85,8 @@ in the current density check and the hand-off:
   does not gate, because it leaves out the cells' terminal connections.
 - The hand-off's current density and drop maps are the signed reading's.
 
-Open items
-----------
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - In the solver's network each south VSS strap of the top is joined to the
   margin bus through one resistor along its whole length, not at its stub. The

@@ -454,6 +454,46 @@ own on sign-off's netlist and parasitics.
      - 
      - 
      - 
+   * - `release_1_3`_, ``lira_part``, first ECO, cones reused by name alone (development)
+     - sign-off
+     - -0.095
+     - -0.143
+     - 
+     - 
+     - 0
+     - 
+   * - `release_1_3`_, ``lira_part``, ECO with 0.4 ns more uncertainty at new capture pins (development)
+     - sign-off slack
+     - -0.010
+     - -0.010
+     - 0.080
+     - 
+     - 0
+     - 
+   * - `release_1_3`_, ``lira_part``, clean run of c248072, flat skew 1.445 ns
+     - sign-off
+     - 0.097
+     - 0
+     - 0.080
+     - 
+     - 0
+     - 996,407
+   * - `release_1_3`_, ``lira_part``, release run (cd845ec)
+     - sign-off
+     - 0.156
+     - 0
+     - 0.075
+     - 
+     - 0
+     - 994,910
+   * - `release_1_3`_, ``lira_acc``, release run (cd845ec)
+     - sign-off
+     - 0.185
+     - 0
+     - 0.107
+     - 
+     - 0
+     - 7,132,330
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -476,3 +516,4 @@ own on sign-off's netlist and parasitics.
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
 .. _eco_saturation: eco_saturation.rst
+.. _release_1_3: release_1_3.rst

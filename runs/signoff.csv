@@ -16,6 +16,23 @@ lira_acc,setup_slack_ns,0.186238
 lira_acc,synth_cells,33146
 lira_acc,timed_endpoints,48346
 lira_acc,wire_length_um,3.34128e+06
+lira_acc-eco,bench_drain_cycles,4096
+lira_acc-eco,bench_power_from_ns,137217
+lira_acc-eco,bench_power_to_ns,162811
+lira_acc-eco,bench_push_cycles,512
+lira_acc-eco,cell_area_um2,853911
+lira_acc-eco,core_area_um2,8.81513e+06
+lira_acc-eco,die_area_um2,9.96906e+06
+lira_acc-eco,excepted_endpoints,3544
+lira_acc-eco,exceptions,10
+lira_acc-eco,hold_slack_ns,0.106953
+lira_acc-eco,max_delays_ns,6.45
+lira_acc-eco,period_ns,6.45
+lira_acc-eco,power_mw,553.096
+lira_acc-eco,setup_slack_ns,0.18506
+lira_acc-eco,synth_cells,33191
+lira_acc-eco,timed_endpoints,48373
+lira_acc-eco,wire_length_um,3.38069e+06
 lira_part,bench_drain_cycles,4096
 lira_part,bench_power_from_ns,137217
 lira_part,bench_power_to_ns,162811
@@ -33,3 +50,20 @@ lira_part,setup_slack_ns,0.157188
 lira_part,synth_cells,26383
 lira_part,timed_endpoints,21247
 lira_part,wire_length_um,2.3919e+06
+lira_part-eco,bench_drain_cycles,4096
+lira_part-eco,bench_power_from_ns,137217
+lira_part-eco,bench_power_to_ns,162811
+lira_part-eco,bench_push_cycles,512
+lira_part-eco,cell_area_um2,521210
+lira_part-eco,core_area_um2,1.42208e+06
+lira_part-eco,die_area_um2,1.47334e+06
+lira_part-eco,excepted_endpoints,352
+lira_part-eco,exceptions,6
+lira_part-eco,hold_slack_ns,0.075242
+lira_part-eco,max_delays_ns,3.25
+lira_part-eco,period_ns,6.45
+lira_part-eco,power_mw,106.411
+lira_part-eco,setup_slack_ns,0.156469
+lira_part-eco,synth_cells,26984
+lira_part-eco,timed_endpoints,21319
+lira_part-eco,wire_length_um,2.59609e+06

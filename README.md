@@ -19,8 +19,10 @@ one `make signoff` and one `make handoff` on a clean checkout of that commit
 with an empty `build/`, recorded in [runs/release_1_2.rst](runs/release_1_2.rst),
 with the sign-off summaries in [runs/lira_part_signoff.txt](runs/lira_part_signoff.txt)
 and [runs/lira_acc_signoff.txt](runs/lira_acc_signoff.txt) and the recorded
-figures in [runs/signoff.csv](runs/signoff.csv). The commits after it change
-only documents and run records. The release note is
+figures in [runs/signoff.csv](runs/signoff.csv). The commits after it add
+release 1.3 beside it and leave the sources, scripts and configurations that
+build release 1.2 as they were, so `make signoff` on a later checkout still
+builds release 1.2. The release note is
 [doc/release.rst](doc/release.rst), and the chip owner's notes for the hard
 block are [doc/integration.rst](doc/integration.rst).
 
@@ -32,20 +34,81 @@ density is now judged on the solver's own resistor network of each supply net,
 solved again and held to sign-off's voltages, with signed currents at cut
 lines and per via cut ([runs/current_density.rst](runs/current_density.rst)).
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 adds saturating sums and the sticky bit `STATUS.sum_saturated`, as
-a functional ECO on the routed databases of release 1.2. The specification
-(the interface's "Saturated sums" and the plan's "Accumulation") was reviewed
-before any ECO script, which added rows 18 to 26 of the design review. The RTL,
-model and bench changes are patches in `eco/`, applied to a copy by
-`make eco-sim`, and the frozen sources still build release 1.2 exactly. The
-patched bench passes all 13 runs in the simulator and in Verilator, and 11 of
-11 mutants of the new logic are caught ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
-The ECO's synthesis, layout, equivalence, sign-off configurations and hand-off
-are not done yet, so release 1.3 has no figures.
+Release 1.3 is release 1.2 with one change, made as a functional ECO on release
+1.2's routed databases: every sum saturates at 2^31 - 1 and -2^31 and is held
+there until the drain, and the sticky bit `STATUS.sum_saturated` (bit 6) tells
+the host that a drained spectrum held a saturated sum. Its design and flow are
+commit cd845ec. Its figures come from one `make eco-signoff` and one
+`make eco-handoff` on a clean checkout of that commit with an empty `build/`,
+recorded in [runs/release_1_3.rst](runs/release_1_3.rst), with the sign-off
+summaries in [runs/lira_part_eco_signoff.txt](runs/lira_part_eco_signoff.txt)
+and [runs/lira_acc_eco_signoff.txt](runs/lira_acc_eco_signoff.txt).
 
-## Targets and results
+Both levels give SIGNOFF PASS under the ECO configurations, the partition
+(`lira_part-eco`) on 31 checks and the top (`lira_acc-eco`) on 32, frozen,
+rebuilt and goals among them, and every own check of the ECO passed, so
+`make eco-signoff` exited 0 after 125 minutes. `signoff/pending` is empty, and
+release 1.3 is signed off. The ECO added 1,442 cells to the partition and 195
+to the top, removed 547 and 28, resized none and moved none of release 1.2's
+cells.
+
+How it is built:
+
+- The specification came first: the interface's "Saturated sums" and the
+  plan's "Accumulation". It was reviewed from the specification and the
+  patches alone, which added rows 18 to 26 of the design review.
+- The RTL, model and bench changes are patches in `eco/`, applied to a copy in
+  `build/eco/src`. The frozen sources, scripts and configurations still build
+  release 1.2 exactly with `make signoff`.
+- `flow/eco_cones.py` takes each level's changed cones from the synthesized
+  netlists of release 1.2 and of the patched RTL, and `flow/eco_function.tcl`
+  applies them to release 1.2's finished database: the start's cells locked
+  and held from repairs, dead logic removed, new registers stitched into the
+  nearest scan chain, and only the touched nets routed again. The partition
+  goes first, then its views, then the top with them.
+- Each level has its own sign-off configuration, `signoff/lira_part.eco.toml`
+  and `signoff/lira_acc.eco.toml`, under the names `lira_part-eco` and
+  `lira_acc-eco`, which include the same locked limits. Their `[frozen]` table
+  starts from release 1.2's final layout and keeps ports, pins, pin order,
+  outline, placement and clock tree; the exceptions (the removed cells and the
+  new registers on the tree) are written by the ECO stage and committed in
+  `signoff/*.eco_frozen.toml`, which sign-off's rebuilt check holds to the
+  built copy. Their goals bound the cells added and hold the moved cells at 0.
+- Sign-off runs a bench twelve times at most, so the ECO's bench runs the
+  saturation scenario after `mbist_faults` as one run.
+
+![The partition after its ECO: the macros and only the 1,442 cells that the ECO added](doc/images/lira_part_1_3.png)
+
+### Targets and results of release 1.3
+
+From the release 1.3 run of commit cd845ec; release 1.2's figure is in brackets.
+
+| Target | Limit | `lira_part-eco` (release 1.2) | `lira_acc-eco` (release 1.2) | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (28) | PASS, 32 checks (29) | sign-off of both levels |
+| Setup at the slow corner, every mode | >= 0 ns | +0.156 ns (+0.157) | +0.270 ns (+0.274) | same |
+| Recovery at the slow corner | >= 0 ns | +1.131 ns func, bist; +0.401 ns shift (+1.163, +0.457) | +0.185 ns func, bist; +0.306 ns shift (+0.186, +0.308) | same |
+| Hold at the fast corner, every mode | >= 0 ns | +0.075 ns (+0.095) | +0.107 ns (+0.107) | same |
+| Static IR drop at the workload | 0.48% / 1.12% | 0.113% (0.108%) | 0.561% VDD, 0.842% VSS (0.554%, 0.833%) | same |
+| Current density at 1.25 times the workload | 0.42 of the LEF DC limit | 0.710 of it at most (Metal1) (0.697) | 0.633 of it at most (Metal1), TopMetal2 0.484 (0.626, 0.476) | `make check-em` on the ECO's sign-off runs |
+| Power at the workload, typical corner | | 106.4 mW (104.6) | 553.1 mW (545.9) | sign-off power check |
+| Cells added by the ECO | within the patch's estimate | 1,442 (at most 1,824, three times the cones' 608) | 195 (at most 429, three times the cones' 143) | sign-off frozen check and goals |
+| Cells of release 1.2 removed, resized, moved | moved: 0 | 547, 0, 0 | 28, 0, 0 | same |
+| Nets rerouted | | 3,139 | 601 | same |
+| Ports, pins, pin order, outline, placement, clock tree | kept, with listed exceptions | kept; 547 removed cells and 12 new registers on the tree listed | kept; 28 removed cells and 3 new registers listed | same |
+| Equivalence with the patched RTL | proved | proved | proved | sign-off equiv and rtl, `make eco-equiv` |
+| Bench on the netlists | every run | 12 runs on both netlists, 4 starts each | 12 runs on both netlists, 4 starts each | sign-off gatesim |
+| Scan shift through every chain | no mismatch | 4 chains pass, 12 new registers in chain 2 | 21 chains pass, 3 new registers in chain 3 | `make eco-scan` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 30 of 30, 17 of 20 | sign-off mutants |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage |
+| DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off |
+| Flat timing, every mode | >= 0 ns; skew 0.8 ns | | setup +0.156 ns (slow), hold +0.075 ns (fast), insertion 3.161 ns, skew 0.527 ns, SRAM to capture flops 0.038 ns slow and 0.022 ns fast | `make check-flat` on the ECO's runs |
+| Timing models against flat timing | 0.02 ns optimistic | | +0.014 ns optimistic at most (hold of `scan_out[20]`), -0.134 ns pessimistic at most, every mode and corner | `make eco-handoff` |
+| Abstract against GDS | no miss | | 0 misses, 586 of 586 pins | `make eco-handoff` |
+
+## Targets and results of release 1.2
 
 From the release run of commit 422e9ba.
 
@@ -88,7 +151,34 @@ for the lock-mass windows and the fit.
 
 ## Closed and open
 
-Closed in this release, each with its figure from the release run:
+Release 1.3, from its release run:
+
+- Saturating sums and `STATUS.sum_saturated`, as a functional ECO on release
+  1.2's routed databases of both levels: SIGNOFF PASS at both levels under
+  the ECO configurations, with the frozen check's figures in the table above.
+- The ECO's netlists are proved equal to the patched RTL (sign-off's equiv
+  and rtl checks, and `make eco-equiv`), the bench's twelve runs pass on the
+  synthesized and final netlists, every scan chain shifts with the 15 new
+  registers on chains, and IR drop and current density were judged again.
+
+Still open for release 1.3: nothing in `signoff/pending`. Not run on the
+ECO: `make check-route` (it reads the release flow's stage logs), the kit's
+extra DRC rules, and `make check-negative`, whose checks are unchanged; see
+[runs/release_1_3.rst](runs/release_1_3.rst).
+
+Weaknesses of release 1.3's ECO, found while making it:
+
+- The cone step reuses a routed net only when its driver's name and its
+  function on 4,096 random patterns match; the proofs, not the patterns,
+  show that the result is right.
+- The ECO's setup repair works on the new paths through extra uncertainty at
+  their capture pins, because the flow read the first ECO's new paths up to
+  0.7 ns faster than sign-off. The margin (0.4 ns) was set from those runs.
+- Release 1.2's `make check-route` reads the flow's route and finish logs and
+  does not run on the ECO; the ECO's router violations are in its stage log
+  and sign-off judged its routing.
+
+Release 1.2, closed in that release, each with its figure from its release run:
 
 - Current density on the solver's own network. The export of each net meets
   sign-off's voltages within 0.00065 mV at every instance terminal, and every
@@ -153,6 +243,12 @@ at both levels. Other targets:
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the project's own checks |
 | `make handoff` | the hard block's views for chip integration, from the signed-off layouts, in `build/handoff` |
 | `make eco-sim eco-verilator eco-mutants eco-model eco-four-state` | release 1.3's patched RTL, model and bench on a copy in `build/eco`: the bench runs in both simulators, the mutants of the new logic, the model's tests and the four-state run |
+| `make eco-check` | sign-off's lock, design, bench, coverage and mutant checks under both ECO configurations |
+| `make eco-layout` | release 1.3's ECO on release 1.2's finished layouts: the partition, its views, then the top and its fill, in `build/eco/layout` |
+| `make eco-verify eco-negative eco-scan eco-equiv` | the ECO's final netlists against the patched RTL's by random patterns and the negative runs of that test and of the cone step, scan shift through every chain, and the proofs against the patched RTL |
+| `make eco-signoff` | release 1.3 from a clean checkout: release 1.2's layouts, the ECO, the whole sign-off of both levels under the ECO configurations and every own check of the ECO |
+| `make eco-handoff` | release 1.3's hand-off views, from its layouts and sign-off runs, in `build/eco/handoff` |
+| `make eco-images` | the picture of the partition's ECO, `doc/images/lira_part_1_3.png` |
 
 Results go under `build/`, which should be a link to a folder outside the
 checkout.
@@ -175,8 +271,8 @@ versions and the step each runs are in [tools/README.rst](tools/README.rst).
 - [doc/integration.rst](doc/integration.rst): the hard block for the chip
   owner, with its views, pins, supply, clocks, budgets, test access and open
   items
-- [doc/release.rst](doc/release.rst): release 1.2 and what changed since
-  release 1.1
+- [doc/release.rst](doc/release.rst): releases 1.3 and 1.2, and what changed
+  in each
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each run
   that decided something
 - `signoff/pending`: every check not met yet, with its figure and cause
