@@ -34,6 +34,7 @@ all: sim synth-part synth-top $(FLOW_TARGETS)
 # SCENARIOS
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_saturation.py
 
 # SIMULATION
 SIM_STAMP := $(call stamp,sim,$(TOP_FILES) $(BENCH_FILES) $(CASES) $(SIM_MODELS) $(SIM_COMMAND_FILES))
@@ -75,13 +76,54 @@ synth-top: build/synth/lira_acc/lira_acc.v
 # CHECKS
 SIGNOFF = signoff run -j 4
 
-check: check-part check-top
+check: check-part check-top check-model check-mutants
 
 check-part:
 	$(SIGNOFF) signoff/lira_part.toml --only lock,design,bench,coverage,mutants --out build/signoff-check/part
 
 check-top:
 	$(SIGNOFF) signoff/lira_acc.toml --only lock,design,bench,coverage,mutants --out build/signoff-check/top
+
+# MODEL
+.PHONY: check-model check-mutants
+check-model:
+	python3 tests/model/test_model.py
+
+# MUTANTS OF THE SATURATING SUMS
+# Each patch in tests/cases/mutants breaks the clamp or the sticky flag and must make the
+# saturation scenario fail. The target fails if a mutant survives or does not build, and also if
+# the sources fail that scenario.
+MUTANTS = $(wildcard tests/cases/mutants/*.patch)
+MUTANT_TEST = saturation
+
+check-mutants: build/sim/files.f
+	[ -n "$(MUTANTS)" ] || { echo "no mutant patches found"; exit 1; }
+	rm -rf build/mutants
+	mkdir -p build/mutants
+	status=0; \
+	$(call simulate,$<,lira_acc_tb,+test=$(MUTANT_TEST) +period_ns=6.45,build/mutants/none.log) || status=$$?; \
+	if [ $$status -ne 0 ] || ! tail -n 1 build/mutants/none.log | grep -qx 'BENCH PASS'; then \
+	  echo "the sources fail $(MUTANT_TEST)"; exit 1; \
+	fi
+	survived=0; \
+	for mutant in $(MUTANTS); do \
+	  name=$$(basename $$mutant .patch); \
+	  copy=build/mutants/$$name; \
+	  mkdir -p $$copy; \
+	  cp -r rtl tb $$copy/; \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$copy < $$mutant; \
+	  sed -E 's#^(rtl|tb)/#'$$copy'/\1/#' $< > $$copy/files.f; \
+	  status=0; \
+	  $(call simulate,$$copy/files.f,lira_acc_tb,+test=$(MUTANT_TEST) +period_ns=6.45,$$copy/run.log) || status=$$?; \
+	  if ! grep -q '^running ' $$copy/run.log; then \
+	    tail -n 5 $$copy/run.log; echo "mutant $$name did not run"; survived=1; \
+	  elif [ $$status -eq 0 ] && tail -n 1 $$copy/run.log | grep -qx 'BENCH PASS'; then \
+	    echo "mutant $$name survived"; survived=1; \
+	  else \
+	    echo "mutant $$name caught: $$(grep -m 1 'BENCH FAIL' $$copy/run.log || tail -n 1 $$copy/run.log)"; \
+	  fi; \
+	done; \
+	exit $$survived
 
 # Constraints and taps of each level, on its placed layout or else its synthesized netlist.
 # The top reads the placed partition's abstract, and its timing views once every corner has
@@ -124,5 +166,14 @@ signoff: all
 	$(MAKE) -k equiv $(OWN_CHECKS) $(FINAL_NETLISTS) || failed=1; \
 	exit $$failed
 
-# RELEASE 1.3 ECO
--include eco/eco.mk
+# EXTRA DRC RULES
+# The kit's extra rules on each level's final GDS, in configurations of their own, after
+# make signoff: the top's run takes the partition as a black box by its passing report.
+.PHONY: extra-drc extra-drc-part extra-drc-top
+extra-drc: extra-drc-part extra-drc-top
+
+extra-drc-part:
+	$(SIGNOFF) signoff/lira_part.extra.toml --only drc --out build/signoff/lira_part-extra
+
+extra-drc-top:
+	$(SIGNOFF) signoff/lira_acc.extra.toml --only drc --out build/signoff/lira_acc-extra

@@ -68,7 +68,7 @@
       "+test=ready_random",
       "+test=coefficients",
       "+test=mbist",
-      "+test=mbist_faults"
+      "+test=mbist_faults_saturation"
     ]
   },
   "spec": "doc/plan.rst",

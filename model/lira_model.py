@@ -37,7 +37,10 @@ SCALE_LIMIT = 1 << 13
 FIT_SCALE_LIMIT = 65535
 RESULT_MIN = -8192
 RESULT_MAX = 8191
+SUM_MIN = -(1 << 31)
+SUM_MAX = (1 << 31) - 1
 MASK32 = 0xFFFFFFFF
+LIMIT_WORDS = (SUM_MAX & MASK32, SUM_MIN & MASK32)
 
 # REGISTER MAP
 ID = 0x000
@@ -87,8 +90,15 @@ class ScenarioError(Exception):
 
 # ARITHMETIC
 
-def wrap32(value):
-    return ((value + (1 << 31)) & MASK32) - (1 << 31)
+def saturating_add(total, result):
+    """A sum at a limit stays there until the drain, any other clamps at the limits."""
+    if total in (SUM_MIN, SUM_MAX):
+        return total
+    return max(SUM_MIN, min(SUM_MAX, total + result))
+
+
+def at_limit(beat):
+    return (beat & MASK32) in LIMIT_WORDS or (beat >> 32) in LIMIT_WORDS
 
 
 def sign_extend(value, bits):
@@ -267,6 +277,8 @@ class LiraAcc:
         self.drains = []
         self.statistics = {
             "accepted": 0, "dropped": 0, "saturated_high": 0, "saturated_low": 0,
+            "sums_clamped_high": 0, "sums_clamped_low": 0, "sums_held_high": 0, "sums_held_low": 0,
+            "limit_beats": 0,
             "shift_min": None, "shift_max": None, "phases": set(), "fit_kinds": [],
         }
         self._reset_state()
@@ -282,6 +294,9 @@ class LiraAcc:
         self.commit_pending = 0
         self.commit_load = 0
         self.error = 0
+        self.sum_saturated = 0
+        self.limit_sent = 0
+        self.limit_seen = 0
         self.pushes = 0
         self.dropped = 0
         self.clamped = 0
@@ -322,6 +337,12 @@ class LiraAcc:
                        for _ in range(PAIRS)] for _ in range(PARTS)]
         self.needs_reset = False
 
+    def preload(self, partition, pair, parity, word, value):
+        """Sets one sum word as the bench does through its SRAM model, while the engine is idle."""
+        if not self.ready() or self.busy() or self.closing:
+            raise ScenarioError("sum preload while the engine is not idle")
+        self.accum[partition][pair][parity][word] = [sign_extend(value, 32), sign_extend(value >> 32, 32)]
+
     def mbist(self):
         if self.busy() or self.closing:
             raise ScenarioError("memory BIST started while the engine is active")
@@ -343,7 +364,8 @@ class LiraAcc:
                 | int(self.closing) << 2
                 | int(self.draining) << 3
                 | self.commit_pending << 4
-                | self.error << 5)
+                | self.error << 5
+                | self.sum_saturated << 6)
 
     # CLOCK
 
@@ -496,15 +518,33 @@ class LiraAcc:
                     elif result == RESULT_MIN:
                         statistics["saturated_low"] += 1
                     word = self.accum[partition][lane // 2][cycle % 2][cycle // 2]
-                    word[lane % 2] = wrap32(word[lane % 2] + result)
+                    total = word[lane % 2]
+                    word[lane % 2] = saturating_add(total, result)
+                    if total == SUM_MAX and result < 0:
+                        statistics["sums_held_high"] += 1
+                    elif total == SUM_MIN and result > 0:
+                        statistics["sums_held_low"] += 1
+                    elif total + result > SUM_MAX:
+                        statistics["sums_clamped_high"] += 1
+                    elif total + result < SUM_MIN:
+                        statistics["sums_clamped_low"] += 1
 
     # DRAIN
 
+    def _record_limits(self):
+        self.sum_saturated |= self.limit_seen
+        self.limit_seen = self.limit_sent
+        self.limit_sent = 0
+
     def _run_drain(self, sum_ready):
+        self._record_limits()
         if self.closing and not self.draining and self.ready() and not self.busy():
             self._start_drain()
 
         if self.draining and self.cycle >= self.drain_first and sum_ready:
+            if at_limit(self.drain_beats[self.next_beat]):
+                self.limit_sent = 1
+                self.statistics["limit_beats"] += 1
             self.beats_received += 1
             self.next_beat += 1
             if self.next_beat == BEATS:
@@ -519,6 +559,7 @@ class LiraAcc:
             word[0] = 0
             word[1] = 0
         self.drains.append((self.closing_cause, beats))
+        self.drain_beats = beats
         self.draining = True
         self.drain_first = self.cycle + self.timing.drain_latency
         self.next_beat = 0
@@ -545,6 +586,8 @@ class LiraAcc:
             if value & 4:
                 self.dropped = 0
                 self.clamped = 0
+                # The clear lands at the next edge, where a recorded limit beat sets the bit again.
+                self.sum_saturated = self.limit_seen
         elif address == ERROR:
             if value & 1:
                 self.error = 0
@@ -569,7 +612,8 @@ class LiraAcc:
         if address == CTRL:
             return self.enable, 0
         if address == STATUS:
-            return self.status(), 0
+            # The bit's value between a limit beat and its record depends on the exact cycle.
+            return self.status(), 0x40 if self.limit_sent or self.limit_seen else 0
         if address == ERROR:
             return self.error, 0
         if address == PUSH_COUNT:

@@ -2,8 +2,8 @@ include = "signoff/lira_acc.limits.toml"
 name = "lira_acc-extra"
 design = "design.json"
 
-# The kit's extra DRC rules on the top's GDS, run once outside CI and outside the release
-# configuration. It repeats the files and macros of the top's own configuration.
+# The kit's extra DRC rules on the top's GDS, run by make extra-drc after the release's sign-off.
+# It repeats the files and macros of the top's own configuration.
 [vars]
 part_lef = "build/layout/lira_part/lira_part.lef"
 part_slow = "build/layout/lira_part/lira_part_slow.lib"

@@ -2,7 +2,7 @@ include = "signoff/lira_part.limits.toml"
 name = "lira_part-extra"
 design = "designs/lira_part.json"
 
-# The kit's extra DRC rules on the partition's own GDS, run once outside CI beside the top's
+# The kit's extra DRC rules on the partition's own GDS, run by make extra-drc beside the top's
 # variant. It repeats the files and macros of the partition's own configuration.
 [files]
 synth = "build/synth/lira_part/lira_part.v"

@@ -8,6 +8,8 @@ package lira_pkg;
   localparam int PARTS      = LANES / PART_LANES;
   localparam int SMP_BYTES  = PART_LANES + TAPS - 1;    // samples per partition per cycle
   localparam int WINDOW_CYCLES = 512;
+  localparam logic [31:0] SUM_MAX = 32'h7FFF_FFFF;      // saturation limits of a sum
+  localparam logic [31:0] SUM_MIN = 32'h8000_0000;
 
   // FIXED LATENCIES
   localparam int L_CFG = 4;                             // partition coefficient access

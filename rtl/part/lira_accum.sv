@@ -76,17 +76,48 @@ module lira_accum
   // A sum register reads zero whenever no window write is due, so the init
   // sweep and the drain clear write it unchanged. It needs no reset, since
   // the reset clears valid_d and the sum is zero from the first clock edge of
-  // the reset on.
+  // the reset on. The operand signs, and whether the stored sum sits at a
+  // limit, are registered beside it for the clamp, which stays off the
+  // capture-to-sum path.
   logic [1:0][63:0] sum;
+  logic [1:0][1:0]  stored_sign;
+  logic [1:0][1:0]  stored_limit;
+  logic [1:0][1:0]  result_sign;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       if (valid_d[6]) begin
         sum[q][31:0] <= capture[2*q + int'(index_d[6][0])][31:0] + 32'(signed'(result[2*q]));
         sum[q][63:32] <= capture[2*q + int'(index_d[6][0])][63:32] + 32'(signed'(result[2*q+1]));
+        stored_sign[q][0] <= capture[2*q + int'(index_d[6][0])][31];
+        stored_sign[q][1] <= capture[2*q + int'(index_d[6][0])][63];
+        stored_limit[q][0] <= capture[2*q + int'(index_d[6][0])][30:0] == {31{!capture[2*q + int'(index_d[6][0])][31]}};
+        stored_limit[q][1] <= capture[2*q + int'(index_d[6][0])][62:32] == {31{!capture[2*q + int'(index_d[6][0])][63]}};
+        result_sign[q][0] <= result[2*q][13];
+        result_sign[q][1] <= result[2*q+1][13];
       end else begin
         sum[q] <= '0;
+        stored_sign[q] <= '0;
+        stored_limit[q] <= '0;
+        result_sign[q] <= '0;
       end
+    end
+  end
+
+  // SATURATION
+  // Both operands are in range, so the sum wrapped exactly when they share a
+  // sign that the sum does not have. A stored sum at a limit is written back
+  // unchanged, so that a clamped sum never drains below its limit unreported.
+  logic [1:0][1:0]  overflow;
+  logic [1:0][1:0]  clamp;
+  logic [1:0][63:0] write_data;
+
+  for (genvar q = 0; q < 2; q++) begin : g_clamp
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      assign overflow[q][h] = (stored_sign[q][h] == result_sign[q][h]) && (sum[q][32*h+31] != stored_sign[q][h]);
+      assign clamp[q][h] = overflow[q][h] || stored_limit[q][h];
+      assign write_data[q][32*h +: 32] = !clamp[q][h] ? sum[q][32*h +: 32] :
+                                         stored_sign[q][h] ? lira_pkg::SUM_MIN : lira_pkg::SUM_MAX;
     end
   end
 
@@ -140,7 +171,7 @@ module lira_accum
     .en         (sram_en[0]),
     .we         (sram_we[0]),
     .addr       (sram_addr[0]),
-    .wdata      (sum[0]),
+    .wdata      (write_data[0]),
     .wmask      ({64{1'b1}}),
     .rdata      (sram_rdata[0]),
     .bist_en    (bist_en[0]),
@@ -155,7 +186,7 @@ module lira_accum
     .en         (sram_en[1]),
     .we         (sram_we[1]),
     .addr       (sram_addr[1]),
-    .wdata      (sum[0]),
+    .wdata      (write_data[0]),
     .wmask      ({64{1'b1}}),
     .rdata      (sram_rdata[1]),
     .bist_en    (bist_en[1]),
@@ -170,7 +201,7 @@ module lira_accum
     .en         (sram_en[2]),
     .we         (sram_we[2]),
     .addr       (sram_addr[2]),
-    .wdata      (sum[1]),
+    .wdata      (write_data[1]),
     .wmask      ({64{1'b1}}),
     .rdata      (sram_rdata[2]),
     .bist_en    (bist_en[2]),
@@ -185,7 +216,7 @@ module lira_accum
     .en         (sram_en[3]),
     .we         (sram_we[3]),
     .addr       (sram_addr[3]),
-    .wdata      (sum[1]),
+    .wdata      (write_data[1]),
     .wmask      ({64{1'b1}}),
     .rdata      (sram_rdata[3]),
     .bist_en    (bist_en[3]),

@@ -127,6 +127,7 @@ module lira_acc
 
   logic                    drain_start;
   logic                    drain_done;
+  logic                    limit_sent;
   logic                    ready;
   logic                    busy;
 
@@ -190,6 +191,7 @@ module lira_acc
     .cfg_rdata_in  (cfg_rdata_in),
     .drain_start   (drain_start),
     .drain_done    (drain_done),
+    .limit_sent    (limit_sent),
     .ready         (ready),
     .busy          (busy),
     .closing       (),
@@ -315,6 +317,7 @@ module lira_acc
     .beat_data  (beat_data),
     .beat_last  (beat_last),
     .last_sent  (last_sent),
+    .limit_sent (limit_sent),
     .sum_valid  (sum_valid),
     .sum_data   (sum_data),
     .sum_last   (sum_last),

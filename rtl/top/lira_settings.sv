@@ -50,6 +50,7 @@ module lira_settings
   // DRAIN
   output logic                   drain_start,
   input  logic                   drain_done,
+  input  logic                   limit_sent,
 
   // STATUS
   output logic                   ready,
@@ -166,6 +167,8 @@ module lira_settings
   logic                  drop_event;
   logic                  drain_end;
   logic                  drain_launch;
+  logic                  limit_seen;
+  logic                  sum_saturated;
 
   logic                  coef_waiting;
   logic                  coef_active;
@@ -437,6 +440,25 @@ module lira_settings
     end
   end
 
+  // SATURATED SUMS
+  // limit_sent comes from the east strip, so it is registered here first, like
+  // drain_done. A limit beat in the cycle of a clear sets the bit again, so no
+  // saturated spectrum goes unreported.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_seen <= 1'b0;
+      sum_saturated <= 1'b0;
+    end else begin
+      limit_seen <= limit_sent;
+
+      if (limit_seen) begin
+        sum_saturated <= 1'b1;
+      end else if (clear_counters) begin
+        sum_saturated <= 1'b0;
+      end
+    end
+  end
+
   // COEFFICIENT ACCESS
   // An accepted access waits for the init sweep, then one cfg_valid goes to
   // all four partitions and the answer of the addressed one completes it.
@@ -517,7 +539,7 @@ module lira_settings
   always_comb begin
     read_source[READ_ID]          = ID_VALUE;
     read_source[READ_CTRL]        = {31'd0, enable};
-    read_source[READ_STATUS]      = {26'd0, coef_error, commit_pending, draining, closing, busy, ready};
+    read_source[READ_STATUS]      = {25'd0, sum_saturated, coef_error, commit_pending, draining, closing, busy, ready};
     read_source[READ_ERROR]       = {31'd0, coef_error};
     read_source[READ_PUSH_COUNT]  = {16'd0, push_count};
     read_source[READ_PUSHES]      = {16'd0, pushes};

@@ -10,6 +10,7 @@ module lira_sum_out (
   input  logic [63:0] beat_data,
   input  logic        beat_last,
   output logic        last_sent,
+  output logic        limit_sent,
 
   // SUM STREAM
   output logic        sum_valid,
@@ -44,6 +45,7 @@ module lira_sum_out (
   logic [64:0]           next_beat;
   logic                  out_load;
   logic                  out_clock;
+  logic                  at_limit;
 
   // SLOT COUNT
   assign slot_free = (free_count != '0);
@@ -109,17 +111,24 @@ module lira_sum_out (
     end
   end
 
+  // LIMIT BEATS
+  // Judged on the output register, so only a transferred beat counts.
+  assign at_limit = sum_data[31:0] == lira_pkg::SUM_MAX || sum_data[31:0] == lira_pkg::SUM_MIN ||
+                    sum_data[63:32] == lira_pkg::SUM_MAX || sum_data[63:32] == lira_pkg::SUM_MIN;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       taken <= 1'b0;
       beat_sent <= 1'b0;
       last_sent <= 1'b0;
+      limit_sent <= 1'b0;
     end else begin
       sum_valid <= (sum_valid & !sum_ready) | next_valid;
       taken <= out_load;
       beat_sent <= sum_valid & sum_ready;
       last_sent <= sum_valid & sum_ready & sum_last;
+      limit_sent <= sum_valid & sum_ready & at_limit;
     end
   end
 

@@ -1,4 +1,4 @@
-// Testbench model of the 256x64 single-port SRAM: the PDK's behavioural core, and a stuck-at bit.
+// Testbench model of the 256x64 single-port SRAM: the PDK's behavioural core, a stuck-at bit and preloads.
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -46,6 +46,15 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     .A_BIST_DIN  (A_BIST_DIN),
     .A_BIST_BM   (A_BIST_BM)
   );
+
+  // PRELOAD
+  // The word is written into the core at a clock edge without an access, so
+  // that it never meets one of the design's own.
+  always @(posedge A_CLK)
+    if (lira_sram_fault::preload_pending && lira_sram_fault::preload_target == number && !A_MEN && !A_BIST_EN) begin
+      u_core.memory[lira_sram_fault::preload_address] = lira_sram_fault::preload_data;
+      lira_sram_fault::preload_pending = 1'b0;
+    end
 
   lira_sram_fault_port #(
     .ADDR_WIDTH (8),

@@ -1,4 +1,4 @@
-// Stuck-at bit that the testbench plants in one SRAM model for a memory BIST run.
+// Stuck-at bit and preloaded words that the testbench plants in the SRAM models.
 package lira_sram_fault;
 
   string       paths[$];         // instance path of every SRAM model, by enrolment
@@ -6,6 +6,12 @@ package lira_sram_fault;
   int unsigned address = 0;
   int unsigned bit_index = 0;
   bit          value = 1'b0;
+
+  // PRELOAD
+  bit          preload_pending = 1'b0;
+  int          preload_target = -1;
+  int unsigned preload_address = 0;
+  logic [63:0] preload_data = '0;
 
   function automatic int enrol(input string path);
     paths.push_back(path);

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
+import copy
 import os
 import sys
 import traceback
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from lira_model import (BEATS, COEF_BASE, CTRL, DROPPED, LANES, PUSH_COUNT, PUSHES, SPECTRA,
-                        STORED_TAPS, TAPS, LiraAcc, Timing, beat_source, blend, centroid, filter_output, fit,
-                        measure_window, phase_track, tdiv, word_bins)
+from lira_model import (BEATS, COEF_BASE, CTRL, DROPPED, LANES, MASK32, PUSH_COUNT, PUSHES, SPECTRA,
+                        STATUS, STORED_TAPS, SUM_MAX, SUM_MIN, TAPS, LiraAcc, Timing, at_limit, beat_source,
+                        blend, centroid, filter_output, fit, measure_window, phase_track, saturating_add, tdiv,
+                        word_bins)
 
 CENTRE = TAPS // 2 - 1
 IDENTITY = [16384 if tap == CENTRE else 0 for tap in range(STORED_TAPS)]
@@ -104,6 +106,22 @@ def test_beat_mapping():
         assert bins == (2 * beat, 2 * beat + 1)
 
 
+# SUMS
+
+def test_sum_saturation():
+    assert saturating_add(SUM_MAX - 100, 4080) == SUM_MAX
+    assert saturating_add(SUM_MIN + 100, -4080) == SUM_MIN
+    assert saturating_add(SUM_MAX - 4080, 4080) == SUM_MAX
+    assert saturating_add(SUM_MAX - 8161, 8160) == SUM_MAX - 1
+    assert saturating_add(-100, 4080) == 3980
+    assert saturating_add(SUM_MAX, -4080) == SUM_MAX
+    assert saturating_add(SUM_MIN, 4080) == SUM_MIN
+    assert saturating_add(SUM_MAX, 0) == SUM_MAX
+    assert at_limit(0x7FFFFFFF)
+    assert at_limit(0x80000000 << 32)
+    assert not at_limit(0x80000001 << 32 | 0x7FFFFFFE)
+
+
 # WHOLE BLOCK
 
 def run_to_ready(model):
@@ -148,6 +166,117 @@ def test_push_spacing():
         model.tick(push=cycle in (0, 511, 512, 1023))
     assert (model.statistics["accepted"], model.statistics["dropped"]) == (2, 2)
     assert model.read(PUSHES) == (2, 0)
+
+
+def word_value(low, high):
+    return (high & MASK32) << 32 | (low & MASK32)
+
+
+def test_saturated_bit():
+    model = LiraAcc()
+    run_to_ready(model)
+    load_identity(model)
+    model.preload(0, 0, 0, 0, word_value(SUM_MAX - 100, SUM_MIN + 9))
+    model.write(CTRL, 1)
+    for cycle in range(512):
+        model.tick(bytes([255] * LANES), push=cycle == 0)
+    while model.spectra == 0:
+        model.tick()
+    model.tick()
+    model.tick()
+    assert model.drains[0][1][0] == word_value(SUM_MAX, SUM_MIN + 4089)
+    assert model.read(STATUS)[0] & 0x40
+
+    # cleared by clear_counters, set by a sum at a limit with no clamp, cleared by the core reset
+    model.write(CTRL, 5)
+    assert not model.read(STATUS)[0] & 0x40
+    model.preload(3, 1, 1, 255, word_value(SUM_MIN, 0))
+    model.write(CTRL, 2)
+    while model.spectra == 1:
+        model.tick()
+    model.tick()
+    model.tick()
+    assert model.read(STATUS)[0] & 0x40
+    model.core_reset()
+    model.tick()
+    model.core_release()
+    assert not model.read(STATUS)[0] & 0x40
+
+
+def load_centre(model, centre):
+    taps = [centre if tap == CENTRE else 0 for tap in range(STORED_TAPS)]
+    for pair in range(4):
+        model.write(COEF_BASE + pair, (taps[2 * pair + 1] & 0xFFFF) << 16 | (taps[2 * pair] & 0xFFFF))
+
+
+def clamp_then_recede(first, preload):
+    """Two pushes of x = 255, with the centre tap of the first push at the given sign and the
+    second at the other, into a word preloaded near a limit. Returns beat 0 and the bit."""
+    model = LiraAcc()
+    run_to_ready(model)
+    model.write(PUSH_COUNT, 0)
+    model.preload(0, 0, 0, 0, word_value(preload, 0))
+    for centre in (first, -first):
+        load_centre(model, centre)
+        model.write(CTRL, 1)
+        for cycle in range(512):
+            model.tick(bytes([255] * LANES), push=cycle == 0)
+        model.write(CTRL, 0)
+        while model.busy():
+            model.tick()
+    model.write(CTRL, 2)
+    while model.spectra == 0:
+        model.tick()
+    model.tick()
+    model.tick()
+    return model.drains[0][1][0], model.read(STATUS)[0] & 0x40
+
+
+def test_clamp_then_recede():
+    assert clamp_then_recede(16384, SUM_MAX - 100) == (word_value(SUM_MAX, 0), 0x40)
+    assert clamp_then_recede(-16384, SUM_MIN + 100) == (word_value(SUM_MIN, 0), 0x40)
+
+
+def test_clear_meets_limit_beat():
+    # A clear that lands at edge E + k, against a limit in the last beat transferred at edge E
+    model = LiraAcc()
+    run_to_ready(model)
+    model.preload(3, 1, 1, 255, word_value(SUM_MIN, 0))
+    model.write(CTRL, 2)
+    while not (model.draining and model.next_beat == BEATS - 1 and model.cycle >= model.drain_first):
+        model.tick()
+    outcomes = []
+    for edge in range(4):
+        copied = copy.deepcopy(model)
+        for _ in range(edge):
+            copied.tick()
+        copied.write(CTRL, 4)
+        for _ in range(4):
+            copied.tick()
+        assert copied.spectra == 1
+        value, undefined = copied.read(STATUS)
+        assert not undefined
+        outcomes.append(value >> 6 & 1)
+    assert outcomes == [1, 1, 1, 0]
+
+
+def test_pushes_wrap_without_limit():
+    # PUSH_COUNT = 0 from a counter started near its end: PUSHES wraps and nothing closes,
+    # and a push count written during the spectrum waits for the next one
+    model = LiraAcc()
+    run_to_ready(model)
+    load_identity(model)
+    model.write(PUSH_COUNT, 0)
+    model.write(CTRL, 1)
+    for push in range(4):
+        for cycle in range(512):
+            model.tick(push=cycle == 0)
+        if push == 0:
+            model.write(PUSH_COUNT, 1)
+            model.pushes = 65534
+        assert not model.closing
+    assert model.read(PUSHES) == (1, 0)
+    assert model.read(STATUS)[0] & 0x04 == 0
 
 
 def main():

@@ -1,144 +1,0 @@
-# RELEASE 1.3: SATURATING SUMS
-# The top of release 1.2 with the saturation ECO and the partition after its own ECO, judged
-# against the same locked limits. The RTL and bench are release 1.2's with the patches of eco/
-# applied (make eco-src), and the layout starts from release 1.2's finished database.
-include = ["signoff/lira_acc.limits.toml", "signoff/lira_acc.eco_frozen.toml"]
-name = "lira_acc-eco"
-design = "designs/lira_acc_eco.json"
-
-# Views of the partition after its ECO
-[vars]
-part_lef = "build/eco/layout/lira_part/lira_part.lef"
-part_slow = "build/eco/layout/lira_part/lira_part_slow.lib"
-part_typical = "build/eco/layout/lira_part/lira_part_typ.lib"
-part_fast = "build/eco/layout/lira_part/lira_part_fast.lib"
-
-[files]
-synth = "build/eco/synth/lira_acc/lira_acc.v"
-def = "build/eco/layout/lira_acc/final.def"
-gds = "build/eco/layout/lira_acc/final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/lira_acc.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lira_acc.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/lira_acc.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["build/eco/src/tb/sram/lira_sram_fault.sv", "build/eco/src/tb/sram/lira_sram_fault_port.sv",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-         "build/eco/src/tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["build/eco/src/tb/sram/lira_sram_fault.sv", "build/eco/src/tb/sram/lira_sram_fault_port.sv",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-         "build/eco/src/tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["build/eco/src/tb/sram/lira_sram_fault.sv", "build/eco/src/tb/sram/lira_sram_fault_port.sv",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-         "build/eco/src/tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "lira_part"
-lef = "$part_lef"
-gds = "build/eco/layout/lira_part/final.gds"
-report = "build/signoff/lira_part-eco/report.json"
-lib = { slow = "$part_slow", typical = "$part_typical", fast = "$part_fast" }
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.xfer_req"]
-reason = "the register port's request level, synchronized into core_clk by u_request_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.core_busy", "u_reg_bridge.core_ack"]
-reason = "the core's busy and acknowledge levels, synchronized into reg_clk by u_return_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.held_we", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
-reason = "the held request, stable from before the request rises until the acknowledge returns, loaded in core_clk on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.read_data"]
-reason = "read data held in core_clk until the request falls, loaded in reg_clk on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "bist"]
-reason = "test_mode may bypass the reset synchronizers, so the pins reach the registers directly while the tester holds them"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by place; the RTL drives the top's own scan_out bits low"
-
-# POWER
-# The dense part of the workload: back-to-back pushes of full-scale samples with evt_in toggling
-[power]
-workload = "+test=workload +case_dir=build/eco/src/tests/cases"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
-# The five supply taps of each net, three north and two south, as the plan's power grid gives
-# them, every one on TopMetal2. Each point is the middle of its 60 um tap, in the outer bus's
-# edge stripe.
-sources.VDD = [["TopMetal2", 470.0, 2479.87], ["TopMetal2", 1790.0, 2479.87], ["TopMetal2", 3110.0, 2479.87],
-               ["TopMetal2", 780.0, 11.14], ["TopMetal2", 2700.0, 11.14]]
-sources.VSS = [["TopMetal2", 550.0, 2479.87], ["TopMetal2", 1870.0, 2479.87], ["TopMetal2", 3190.0, 2479.87],
-               ["TopMetal2", 700.0, 11.14], ["TopMetal2", 2620.0, 11.14]]
-
-# DECKS
-# The kit's extra rules are left out, as at a release of a design over 10,000 cells
-[decks]
-extra_rules = false
-
-# FROZEN
-# The ECO keeps the release's ports, pins, outline, placement and clock tree. The new registers
-# join clock leaves of the tree, and the logic of the status read's bit 6, which the new cone
-# replaced, is removed; both are listed by the ECO stage, which writes the except list that
-# signoff/lira_acc.eco_frozen.toml holds.
-[frozen]
-start = "build/layout/lira_acc/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO removes the read path's logic that the new cone of status bit 6 replaced, and its new registers take clock leaves of the tree"
-
-# ECO GOALS
-# The cones copied from the changed RTL's netlist hold 143 cells; with their repair the ECO
-# stays within three times that. No cell of the start moves.
-[[goal]]
-figure = "cells_added"
-max = 429
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The except list above is written by the ECO stage; the committed copy must equal it.
-[[rebuilt]]
-committed = "signoff/lira_acc.eco_frozen.toml"
-built = "build/eco/layout/lira_acc/eco_frozen.toml"
