@@ -152,3 +152,49 @@ route_check = python3 scripts/route_check.py $(foreach level,$(1),--level $(leve
 
 check-route:
 	$(call route_check,$(ROUTE_CHECK_LAYOUTS),$(ROUTE_CHECK_PENDING))
+
+# STAGE TIMING AGAINST SIGN-OFF
+# Sign-off's 20 worst setup and 20 worst hold endpoints of each mode and corner, read again in
+# the flow's own session on the finished database. The flow times only its functional set-up,
+# so func is read in it as it is, and shift and bist from the same constraints under the
+# mode's name. Every difference above 50 ps is marked. The check fails where the flow reads
+# an endpoint more than STAGE_TIMING_BOUND better than sign-off: the flow extracts both
+# corners at the rules' nominal capacitance, which sign-off takes 12% up at the slow corner
+# and 12% down at the fast one, and its setup repair keeps 0.3 ns in hand for that.
+STAGE_TIMING = $(CHECKS)/stage_timing
+STAGE_TIMING_STAGE ?= final
+STAGE_TIMING_PART_LAYOUT ?= build/layout/lira_part
+STAGE_TIMING_TOP_LAYOUT ?= build/layout/lira_acc
+STAGE_TIMING_PART_SIGNOFF ?= $(CHECK_PART_OUT)
+STAGE_TIMING_TOP_SIGNOFF ?= $(CHECK_TOP_OUT)
+STAGE_TIMING_LEVELS ?= lira_part lira_acc
+STAGE_TIMING_MODES ?= func shift bist
+STAGE_TIMING_BOUND ?= 0.15
+STAGE_TIMING_OUT ?= $(STAGE_TIMING)
+STAGE_TIMING_lira_part = LEVEL=lira_part OUT_DIR=$(STAGE_TIMING_PART_LAYOUT) SDC=constraints/lira_part.sdc
+STAGE_TIMING_lira_acc = LEVEL=lira_acc OUT_DIR=$(STAGE_TIMING_TOP_LAYOUT) SDC=constraints/lira_acc.sdc \
+	BLOCK_LEFS=$(STAGE_TIMING_PART_LAYOUT)/lira_part.lef BLOCK_LIBS=$(STAGE_TIMING_PART_LAYOUT)/lira_part_slow.lib
+STAGE_TIMING_SIGNOFF_lira_part = $(STAGE_TIMING_PART_SIGNOFF)
+STAGE_TIMING_SIGNOFF_lira_acc = $(STAGE_TIMING_TOP_SIGNOFF)
+
+.PHONY: check-stage-timing
+check-stage-timing:
+	failed=0; \
+	for level in $(STAGE_TIMING_LEVELS); do \
+	  out=$(STAGE_TIMING_OUT)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  case $$level in \
+	    lira_part) settings="$(STAGE_TIMING_lira_part)"; signoff=$(STAGE_TIMING_SIGNOFF_lira_part);; \
+	    lira_acc) settings="$(STAGE_TIMING_lira_acc)"; signoff=$(STAGE_TIMING_SIGNOFF_lira_acc);; \
+	    *) echo "stage timing: no level $$level"; failed=1; continue;; \
+	  esac; \
+	  python3 scripts/stage_timing.py select --level $$level --signoff $$signoff --out $$out \
+	    --modes $(STAGE_TIMING_MODES) || { failed=1; continue; }; \
+	  for mode in $(STAGE_TIMING_MODES); do \
+	    env $$settings STAGE=$(STAGE_TIMING_STAGE) MODE=$$mode CORNERS="$(REPAIR_CORNERS)" THREADS=$(PNR_THREADS) \
+	      ENDPOINTS=$$out/$$mode.endpoints RESULTS=$$out/$$mode.results $(PNR) scripts/stage_timing.tcl \
+	      > $$out/$$mode.log 2>&1 || { tail -n 3 $$out/$$mode.log; echo "stage timing: $$level $$mode failed"; }; \
+	  done; \
+	  python3 scripts/stage_timing.py compare --level $$level --stage $(STAGE_TIMING_STAGE) --signoff $$signoff \
+	    --out $$out --modes $(STAGE_TIMING_MODES) --bound $(STAGE_TIMING_BOUND) || failed=1; \
+	done; \
+	exit $$failed

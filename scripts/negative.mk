@@ -3,7 +3,8 @@
 # non-zero and its log holds the lines that the break must cause, because a crash or a missing
 # file also exits non-zero.
 NEGATIVE = $(CHECKS)/negative
-NEGATIVE_ALL = floorplan util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending
+NEGATIVE_ALL = floorplan util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending \
+	stage-timing
 NEGATIVE_CHECKS ?= $(NEGATIVE_ALL)
 NEGATIVE_THREADS = 4
 NEGATIVE_OPENROAD = $(CHECK_OPENROAD) -threads $(NEGATIVE_THREADS)
@@ -326,3 +327,25 @@ negative-route-pending:
 	  echo "negative route-pending: passed without seeing the listed miss, see $(WORK)/check.log"; exit 1; \
 	fi; \
 	echo "negative route-pending: passed as expected ($$line)"
+
+# STAGE TIMING
+# Sign-off's worst setup endpoint of the partition in func at the slow corner is read 0.5 ns
+# worse in a copy of its timing, so the flow reads it better by more than the bound.
+NEGATIVE_STAGE_TIMING_FACTS = timing/func/slow_1p08V_125C/sta.tsv
+
+negative-stage-timing:
+	@rm -rf $(WORK) && mkdir -p $(WORK)/signoff/timing/func
+	@$(call negative_inputs,stage-timing,$(STAGE_TIMING_PART_SIGNOFF)/$(NEGATIVE_STAGE_TIMING_FACTS) \
+	  $(STAGE_TIMING_PART_LAYOUT)/$(STAGE_TIMING_STAGE).odb)
+	@cp -r $(STAGE_TIMING_PART_SIGNOFF)/timing/func/slow_1p08V_125C $(STAGE_TIMING_PART_SIGNOFF)/timing/func/fast_1p32V_m40C \
+	  $(WORK)/signoff/timing/func/
+	@awk -F '\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slack" && $$2 == "max" && (worst == "" || $$5 < worst)) worst = $$5; next } \
+	  $$1 == "slack" && $$2 == "max" && $$5 == worst && !done { $$5 = sprintf("%.6f", $$5 - 0.5); done = 1 } { print }' \
+	  $(STAGE_TIMING_PART_SIGNOFF)/$(NEGATIVE_STAGE_TIMING_FACTS) $(STAGE_TIMING_PART_SIGNOFF)/$(NEGATIVE_STAGE_TIMING_FACTS) \
+	  > $(WORK)/signoff/$(NEGATIVE_STAGE_TIMING_FACTS)
+	@$(call negative_changed,stage-timing,$(STAGE_TIMING_PART_SIGNOFF)/$(NEGATIVE_STAGE_TIMING_FACTS),$(WORK)/signoff/$(NEGATIVE_STAGE_TIMING_FACTS))
+	@status=0; \
+	$(MAKE) --no-print-directory check-stage-timing STAGE_TIMING_LEVELS=lira_part STAGE_TIMING_MODES=func \
+	  STAGE_TIMING_PART_SIGNOFF=$(WORK)/signoff STAGE_TIMING_OUT=$(WORK)/out > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,stage-timing,'^stage timing: lira_part: 1 endpoints read more than 150 ps better by the flow than by sign-off' \
+	  'worst \+0\.[5-9][0-9]{2} ns at u_accum\.sum\[63\]')
