@@ -114,6 +114,25 @@ proc read_checkpoint {stage} {
   read_timing_views
   read_sdc $::env(SDC)
   source $::platform_dir/setRC.tcl
+  restore_cut_resistance
+}
+
+# The platform's setRC.tcl gives every via a tenth of the technology LEF's resistance, which
+# sign-off extracts with. The LEF's values are put back after it, so that estimates and
+# extraction read the vias as sign-off does.
+proc restore_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set lef [open $::platform_dir/lef/sg13g2_tech.lef]
+  set layer ""
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $layer ni {"" NULL} &&
+        [$layer getType] eq "CUT"} {
+      $layer setResistance $ohms
+    }
+  }
+  close $lef
 }
 
 proc write_checkpoint {stage} {
