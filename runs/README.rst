@@ -495,6 +495,23 @@ own on sign-off's netlist and parasitics.
      - 0
      - 7,132,330
 
+   * - `flow_signoff_timing`_, ``lira_part``, LEF via resistance in the flow
+     - sign-off slack
+     - 0.336
+     - 0
+     - 0.113
+     - 
+     - 0
+     - 986,564
+   * - `flow_signoff_timing`_, ``lira_acc``, LEF via resistance in the flow
+     - sign-off slack
+     - 0.272
+     - 0
+     - 0.115
+     - 
+     - 0
+     - 7,121,173
+
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
 .. _partition_clock_tree: partition_clock_tree.rst
@@ -517,3 +534,4 @@ own on sign-off's netlist and parasitics.
 .. _release_1_2: release_1_2.rst
 .. _eco_saturation: eco_saturation.rst
 .. _release_1_3: release_1_3.rst
+.. _flow_signoff_timing: flow_signoff_timing.rst
