@@ -153,7 +153,7 @@ endif
 # Every level from the sources to GDS, the whole sign-off of each, then the project's own
 # checks on what sign-off wrote. A failure stops nothing until the end. The run records its
 # figures in runs/signoff.csv, which is committed with the run's summaries.
-OWN_CHECKS = check-flat check-trunk check-em check-util scan-check check-four-state check-route check-negative
+OWN_CHECKS = check-flat check-trunk check-em check-util scan-check check-four-state check-route check-stage-timing check-negative
 FINAL_NETLISTS = FOUR_STATE_PART_NETLIST=build/layout/lira_part/final.v \
 	FOUR_STATE_TOP_NETLIST=build/layout/lira_acc/final.v \
 	EQUIV_PART_NETLIST=build/layout/lira_part/final.v EQUIV_TOP_NETLIST=build/layout/lira_acc/final.v

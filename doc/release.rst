@@ -36,6 +36,122 @@ What changed since release 1.2
   +0.156 ns (+0.157 ns before); its worst hold, +0.075 ns, is now on the new
   write path into the SRAMs. At the top, the worst setup path is now the new bit's read, +0.270 ns (+0.274 ns before, on the delay SRAM's read); recovery (+0.185 ns) and hold (+0.107 ns) are release 1.2's paths.
 
+Targets and results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release 1.3 run of commit cd845ec; release 1.2's figure is in
+brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 24 20
+
+   * - Target
+     - Limit
+     - ``lira_part-eco`` (release 1.2)
+     - ``lira_acc-eco`` (release 1.2)
+     - Source
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 31 checks (28)
+     - PASS, 32 checks (29)
+     - sign-off of both levels
+   * - Setup at the slow corner, every mode
+     - >= 0 ns
+     - +0.156 ns (+0.157)
+     - +0.270 ns (+0.274)
+     - same
+   * - Recovery at the slow corner
+     - >= 0 ns
+     - +1.131 ns func, bist; +0.401 ns shift (+1.163, +0.457)
+     - +0.185 ns func, bist; +0.306 ns shift (+0.186, +0.308)
+     - same
+   * - Hold at the fast corner, every mode
+     - >= 0 ns
+     - +0.075 ns (+0.095)
+     - +0.107 ns (+0.107)
+     - same
+   * - Static IR drop at the workload
+     - 0.48% / 1.12%
+     - 0.113% (0.108%)
+     - 0.561% VDD, 0.842% VSS (0.554%, 0.833%)
+     - same
+   * - Current density at 1.25 times the workload
+     - 0.42 of the LEF DC limit
+     - 0.710 of it at most (Metal1) (0.697)
+     - 0.633 of it at most (Metal1), TopMetal2 0.484 (0.626, 0.476)
+     - ``make check-em`` on the ECO's sign-off runs
+   * - Power at the workload, typical corner
+     -
+     - 106.4 mW (104.6)
+     - 553.1 mW (545.9)
+     - sign-off power check
+   * - Cells added by the ECO
+     - within the patch's estimate
+     - 1,442 (at most 1,824, three times the cones' 608)
+     - 195 (at most 429, three times the cones' 143)
+     - sign-off frozen check and goals
+   * - Cells of release 1.2 removed, resized, moved
+     - moved: 0
+     - 547, 0, 0
+     - 28, 0, 0
+     - same
+   * - Nets rerouted
+     -
+     - 3,139
+     - 601
+     - same
+   * - Ports, pins, pin order, outline, placement, clock tree
+     - kept, with listed exceptions
+     - kept; 547 removed cells and 12 new registers on the tree listed
+     - kept; 28 removed cells and 3 new registers listed
+     - same
+   * - Equivalence with the patched RTL
+     - proved
+     - proved
+     - proved
+     - sign-off equiv and rtl, ``make eco-equiv``
+   * - Bench on the netlists
+     - every run
+     - 12 runs on both netlists, 4 starts each
+     - 12 runs on both netlists, 4 starts each
+     - sign-off gatesim
+   * - Scan shift through every chain
+     - no mismatch
+     - 4 chains pass, 12 new registers in chain 2
+     - 21 chains pass, 3 new registers in chain 3
+     - ``make eco-scan``
+   * - Mutants caught
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20
+     - 30 of 30, 17 of 20
+     - sign-off mutants
+   * - Line and branch coverage
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+     - sign-off coverage
+   * - DRC and LVS
+     - no marker
+     - 0 and clean
+     - 0 and clean
+     - sign-off
+   * - Flat timing, every mode
+     - >= 0 ns; skew 0.8 ns
+     -
+     - setup +0.156 ns (slow), hold +0.075 ns (fast), insertion 3.161 ns, skew 0.527 ns, SRAM to capture flops 0.038 ns slow and 0.022 ns fast
+     - ``make check-flat`` on the ECO's runs
+   * - Timing models against flat timing
+     - 0.02 ns optimistic
+     -
+     - +0.014 ns optimistic at most (hold of ``scan_out[20]``), -0.134 ns pessimistic at most, every mode and corner
+     - ``make eco-handoff``
+   * - Abstract against GDS
+     - no miss
+     -
+     - 0 misses, 586 of 586 pins
+     - ``make eco-handoff``
+
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -84,6 +200,151 @@ in the current density check and the hand-off:
 - The solver's current table is still read at cut lines and reported, but it
   does not gate, because it leaves out the cells' terminal connections.
 - The hand-off's current density and drop maps are the signed reading's.
+
+Targets and results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run of commit 422e9ba.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 24 20
+
+   * - Target
+     - Limit
+     - ``lira_part``
+     - ``lira_acc``
+     - Source
+   * - Setup at the slow corner, every mode
+     - >= 0 ns
+     - +0.157 ns (func, bist)
+     - +0.274 ns (func, bist), SRAM read
+     - sign-off of both levels
+   * - Recovery at the slow corner
+     - >= 0 ns
+     - +1.163 ns (func, bist), +0.457 ns (shift)
+     - +0.186 ns (func, bist), +0.308 ns (shift)
+     - same
+   * - Hold at the fast corner, every mode
+     - >= 0 ns
+     - +0.095 ns
+     - +0.107 ns
+     - same
+   * - Static IR drop at the workload
+     - 0.48% / 1.12%
+     - 0.11% (VDD and VSS)
+     - 0.554% (VDD), 0.833% (VSS), fed at five TopMetal2 taps a net
+     - same
+   * - Current density at 1.25 times the workload
+     - 0.42 of the LEF DC limit
+     - 0.697 of it at most (Metal1)
+     - 0.626 of it at most (Metal1), TopMetal2 0.476
+     - ``make check-em``, signed currents on the solver's network
+   * - Clock trunk at double width and spacing, Metal3 up
+     - every trunk net
+     - 9 of 9 nets
+     - 14 of 14 nets
+     - ``make check-trunk``
+   * - Insertion delay
+     - 5.1 ns
+     -
+     - 3.13 ns flat, slow corner
+     - ``make check-flat``
+   * - Skew across the hierarchy
+     - 0.8 ns
+     -
+     - 0.495 ns flat, slow corner
+     - ``make check-flat``
+   * - SRAM clock to capture flops (plan)
+     - 0.1 ns
+     -
+     - 0.038 ns slow, 0.022 ns fast
+     - ``make check-flat``
+   * - Flat setup and hold, every mode
+     - >= 0 ns
+     -
+     - +0.157 ns setup (slow), +0.095 ns hold (fast)
+     - ``make check-flat``
+   * - Timing models against flat timing
+     - 0.02 ns optimistic
+     -
+     - +0.014 ns at most (hold of ``scan_out[20]``), every mode and corner
+     - ``make handoff``
+   * - Abstract against GDS
+     - no miss
+     -
+     - 0 misses, 586 pins
+     - ``make handoff``
+   * - Cycles per push, back to back
+     - 512
+     - 512
+     -
+     - bench run ``workload``
+   * - Cycles per drain, ``sum_ready`` high
+     - 4,096
+     - 4,096
+     -
+     - bench run ``workload``
+   * - Last reference sample to the estimate register
+     - 48 cycles
+     - 47 cycles
+     -
+     - RTL assertion
+   * - Cells at synthesis
+     - about 27,000 (partition), 33,000 (top)
+     - 26,383
+     - 33,146
+     - sign-off size check
+   * - Partition utilization at the start
+     - 62%
+     - 62.0% planned, 66.1% placed, 69.3% final
+     -
+     - the plan, ``make check-util``
+   * - Channels between partitions
+     - 60 um
+     -
+     - 56.70 um
+     - the plan
+   * - Outline near 1.6:1
+     -
+     - 2,887.20 x 510.30 um
+     - 4,002.00 x 2,491.02 um (1.61:1)
+     - the plan
+   * - Power at the workload, typical corner
+     -
+     - 104.6 mW
+     - 545.9 mW
+     - sign-off power check
+   * - DRC and LVS
+     - no marker
+     - 0 and clean
+     - 0 and clean
+     - sign-off of both levels
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - ``make check-route``
+   * - Mutants caught
+     - 26 of 30, 14 of 20
+     - 28 of 30, 18 of 20
+     - 30 of 30, 17 of 20
+     - sign-off, "Mutants" run record
+   * - Line and branch coverage
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+     - sign-off coverage check
+   * - Equivalence of the flow's last netlist
+     - proved
+     - proved
+     - proved
+     - ``make equiv``
+   * - Scan shift through every chain
+     - no mismatch
+     - 4 chains pass
+     - 21 chains pass
+     - ``make scan-check``
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
