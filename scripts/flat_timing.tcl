@@ -73,21 +73,27 @@ foreach part $parts {
 # Each level's SPEF holds only its own side of a net that crosses a partition's edge, and the
 # timer then leaves the whole net without wires. The top's nets are read from a copy of its SPEF
 # in which every net that reaches a partition pin also holds the partition's wires behind it.
+# Every warning of the reader counts as a miss, since it drops the capacitance at a node that it
+# cannot find.
+set spef_warnings {}
 foreach part $parts {
-  if {[catch {read_spef -path $part $part_spef} message]} {
-    fail "$part_spef for $part: $message"
+  if {[catch {read_spef_warnings -path $part $part_spef} warnings]} {
+    fail "$part_spef for $part: $warnings"
   }
+  lappend spef_warnings {*}$warnings
 }
 set stitched $report_dir/stitched.spef
-if {[catch {stitch_spef $top_spef $part_spef $parts $stitched} joined]} {
-  fail $joined
+if {[catch {stitch_spef $top_spef $part_spef $parts $stitched} stitch]} {
+  fail $stitch
 }
+set joined [dict get $stitch pins]
 if {$joined == 0} {
   fail "no net of $top_spef reaches a partition pin"
 }
-if {[catch {read_spef $stitched} message]} {
-  fail "$stitched: $message"
+if {[catch {read_spef_warnings $stitched} warnings]} {
+  fail "$stitched: $warnings"
 }
+lappend spef_warnings {*}$warnings
 
 # CONSTRAINTS
 # The SDC measures the mean clock arrival for its port budgets, which needs a built tree. Its port
@@ -97,9 +103,10 @@ if {[catch {read_sdc $sdc} message]} {
   fail "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
-if {[catch {read_spef $stitched} message]} {
-  fail "$stitched: $message"
+if {[catch {read_spef_warnings $stitched} warnings]} {
+  fail "$stitched: $warnings"
 }
+lappend spef_warnings {*}$warnings
 file delete $stitched
 
 # ANNOTATION
@@ -338,6 +345,14 @@ foreach row [lsort -index 0 $capture_rows] {
 }
 puts ""
 puts "partition pins joined to the top's nets: $joined"
+puts "coupling ends renamed to their joined nets: [dict get $stitch coupling]"
+puts "SPEF reader warnings: [llength $spef_warnings]"
+foreach warning [lrange $spef_warnings 0 9] {
+  puts "  $warning"
+}
+if {[llength $spef_warnings] > 0} {
+  incr misses
+}
 puts "partition pins on nets without wires: $bare_pins of $partition_pins"
 if {$bare_pins > 0} {
   incr misses

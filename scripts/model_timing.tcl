@@ -72,30 +72,46 @@ if {$view eq "flat"} {
   if {![link_design lira_acc]} {
     fail "lira_acc does not link"
   }
+  set spef_warnings {}
   foreach part $parts {
     if {[llength [get_cells -quiet $part/*]] == 0} {
       fail "$part holds no cells, so the partition is not linked as its netlist"
     }
-    if {[catch {read_spef -path $part $::env(PART_SPEF)} message]} {
-      fail "$::env(PART_SPEF) for $part: $message"
+    if {[catch {read_spef_warnings -path $part $::env(PART_SPEF)} warnings]} {
+      fail "$::env(PART_SPEF) for $part: $warnings"
     }
+    lappend spef_warnings {*}$warnings
   }
 
   # A net that crosses a partition's edge has its wires in both SPEF files, each without the
   # other side's driver or loads, and the timer then leaves the whole net without wires. Such
   # nets are read from a copy of the top's SPEF in which each holds both sides.
   set stitched $stem.stitched.spef
-  if {[catch {stitch_spef $::env(TOP_SPEF) $::env(PART_SPEF) $parts $stitched} joined]} {
-    fail $joined
+  if {[catch {stitch_spef $::env(TOP_SPEF) $::env(PART_SPEF) $parts $stitched} stitch]} {
+    fail $stitch
   }
+  set joined [dict get $stitch pins]
   if {$joined == 0} {
     fail "no net of $::env(TOP_SPEF) reaches a partition pin"
   }
   puts "model timing: $joined partition pins joined to the top's nets in $stitched"
-  if {[catch {read_spef $stitched} message]} {
-    fail "$stitched: $message"
+  puts "model timing: [dict get $stitch coupling] coupling ends renamed to their joined nets"
+  if {[catch {read_spef_warnings $stitched} warnings]} {
+    fail "$stitched: $warnings"
   }
+  lappend spef_warnings {*}$warnings
   file delete $stitched
+
+  # The reader drops the capacitance at any node that it cannot find, so every warning fails
+  set report [open $stem.spef_warnings.txt w]
+  foreach warning $spef_warnings {
+    puts $report $warning
+  }
+  close $report
+  puts "model timing: [llength $spef_warnings] SPEF reader warnings"
+  if {[llength $spef_warnings] > 0} {
+    fail "[llength $spef_warnings] SPEF reader warnings, the first: [lindex $spef_warnings 0]; see $stem.spef_warnings.txt"
+  }
   report_parasitic_annotation -report_unannotated > $stem.annotation.txt
   set report [open $stem.annotation.txt]
   set unannotated [regexp -all -line {^\s+u_part\d+/} [read $report]]
