@@ -3,7 +3,7 @@
 # non-zero and its log holds the lines that the break must cause, because a crash or a missing
 # file also exits non-zero.
 NEGATIVE = $(CHECKS)/negative
-NEGATIVE_ALL = floorplan util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending
+NEGATIVE_ALL = floorplan util scan four-state trunk flat flat-wires flat-coupling model-coupling em em-sum em-narrow em-power route-drc route-slack route-pending
 NEGATIVE_CHECKS ?= $(NEGATIVE_ALL)
 NEGATIVE_THREADS = 4
 NEGATIVE_OPENROAD = $(CHECK_OPENROAD) -threads $(NEGATIVE_THREADS)
@@ -188,6 +188,49 @@ negative-flat-wires:
 	  $(NEGATIVE_STA) scripts/flat_timing.tcl > $(WORK)/check.log 2>&1 || status=$$?; \
 	$(call negative_verdict,flat-wires,'^pin without wires: u_part0/$(NEGATIVE_FLAT_PIN) ' \
 	  '^partition pins on nets without wires: 1 of ')
+
+# FLAT TIMING, COUPLING NODES
+# A coupling capacitance is added to the top's net at the drn_rvalid pin of u_part0 in a copy of
+# its slow SPEF, with its other node named bare by the partition's port drn_rdata[0], as the
+# partition's SPEF names it. The top has no such port, so the reader cannot find that node. Both
+# the flat run and the models' flat reference must fail on it.
+NEGATIVE_COUPLING_NODE = drn_rdata[0]
+
+negative_coupling_spef = mkdir -p $(WORK)/lira_acc/layout $(WORK)/lira_acc/parasitics && \
+	cp $(CHECK_TOP_OUT)/layout/final.v $(WORK)/lira_acc/layout/final.v && \
+	awk -v pin=$(NEGATIVE_FLAT_PIN) -v node='$(NEGATIVE_COUPLING_NODE)' '$$1 == "*NAME_MAP" {names = 1} \
+	  names && $$2 == "u_part0" {part = $$1} \
+	  $$1 == "*D_NET" {names = 0; held = ""; net = 1; hit = 0} \
+	  net {held = held $$0 "\n"; if ($$1 == "*I" && $$2 == part ":" pin) hit = 1; \
+	    if ($$1 == "*END") {if (hit) sub(/\n\*CAP\n/, "\n*CAP\n0 " part ":" pin " " node " 0.001\n", held); \
+	      printf "%s", held; net = 0}; next} {print}' \
+	  $(CHECK_TOP_OUT)/$(NEGATIVE_FLAT_SPEF) > $(WORK)/lira_acc/$(NEGATIVE_FLAT_SPEF) && \
+	$(call negative_changed,$(1),$(CHECK_TOP_OUT)/$(NEGATIVE_FLAT_SPEF),$(WORK)/lira_acc/$(NEGATIVE_FLAT_SPEF))
+
+negative-flat-coupling:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,flat-coupling,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_TOP_OUT)/$(NEGATIVE_FLAT_SPEF) \
+	  $(CHECK_PART_OUT)/layout/final.v $(CHECK_PART_OUT)/$(NEGATIVE_FLAT_SPEF))
+	@$(call negative_coupling_spef,flat-coupling)
+	@status=0; \
+	SIGNOFF_MODE=func CORNER=slow TOP_OUT=$(WORK)/lira_acc PART_OUT=$(CHECK_PART_OUT) \
+	  TOP_SDC=constraints/lira_acc.sdc REPORT_DIR=$(WORK)/reports \
+	  $(NEGATIVE_STA) scripts/flat_timing.tcl > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,flat-coupling,'^SPEF reader warnings: 2$$' \
+	  '^  Warning [0-9]+: .* pin drn_rdata\[0\] not found' '^flat timing func slow FAIL: 1 misses')
+
+negative-model-coupling:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,model-coupling,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_TOP_OUT)/$(NEGATIVE_FLAT_SPEF) \
+	  $(CHECK_PART_OUT)/layout/final.v $(CHECK_PART_OUT)/$(NEGATIVE_FLAT_SPEF))
+	@$(call negative_coupling_spef,model-coupling)
+	@status=0; \
+	VIEW=flat SIGNOFF_MODE=func CORNER=slow OUT_DIR=$(WORK) TOP_SDC=constraints/lira_acc.sdc \
+	  TOP_NETLIST=$(WORK)/lira_acc/layout/final.v PART_NETLIST=$(CHECK_PART_OUT)/layout/final.v \
+	  TOP_SPEF=$(WORK)/lira_acc/$(NEGATIVE_FLAT_SPEF) PART_SPEF=$(CHECK_PART_OUT)/$(NEGATIVE_FLAT_SPEF) \
+	  $(NEGATIVE_STA) scripts/model_timing.tcl > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,model-coupling,'^model timing flat func slow FAIL: 1 SPEF reader warnings' \
+	  'the first: Warning [0-9]+: .* pin drn_rdata\[0\] not found')
 
 # CURRENT DENSITY
 # The partition's VDD currents from its last sign-off run are scaled up four times. Its VSS
