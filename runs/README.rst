@@ -494,6 +494,14 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,132,330
+   * - `flat_timing_coupling`_, flat, release 1.2 runs, coupling nodes renamed (a25f3a3)
+     - sign-off layout, own timing
+     - 0.157
+     - 0
+     - 0.095
+     - 
+     - 
+     - 
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -517,3 +525,4 @@ own on sign-off's netlist and parasitics.
 .. _release_1_2: release_1_2.rst
 .. _eco_saturation: eco_saturation.rst
 .. _release_1_3: release_1_3.rst
+.. _flat_timing_coupling: flat_timing_coupling.rst
