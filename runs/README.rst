@@ -494,6 +494,14 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,132,330
+   * - `flat_timing_coupling`_, flat, release 1.2 runs, coupling nodes renamed (a25f3a3)
+     - sign-off layout, own timing
+     - 0.157
+     - 0
+     - 0.095
+     - 
+     - 
+     - 
 
    * - `flow_signoff_timing`_, ``lira_part``, LEF via resistance in the flow
      - sign-off slack
@@ -535,3 +543,4 @@ own on sign-off's netlist and parasitics.
 .. _eco_saturation: eco_saturation.rst
 .. _release_1_3: release_1_3.rst
 .. _flow_signoff_timing: flow_signoff_timing.rst
+.. _flat_timing_coupling: flat_timing_coupling.rst
