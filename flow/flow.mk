@@ -77,7 +77,7 @@ $(PART_LAYOUT)/pdn.odb $(PART_LAYOUT)/pdn.def &: \
 	$(call layout_stage,$(PART_SETTINGS),pdn)
 
 $(PART_LAYOUT)/place.odb $(PART_LAYOUT)/place.def $(PART_LAYOUT)/scan_chains.txt &: \
-		$(call sums,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/lira_part.tcl $(PART_LAYOUT)/pdn.odb $(PART_SDC))
+		$(call sums,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/lira_part.tcl $(PART_LAYOUT)/pdn.odb $(PART_SDC))
 	$(call layout_stage,$(PART_SETTINGS),place)
 
 $(PART_LAYOUT)/cts.odb $(PART_LAYOUT)/cts.def &: \
@@ -111,7 +111,7 @@ $(TOP_LAYOUT)/pdn.odb $(TOP_LAYOUT)/pdn.def &: \
 	$(call layout_stage,$(TOP_SETTINGS),pdn)
 
 $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/place.def $(TOP_LAYOUT)/scan_chains.txt &: \
-		$(call sums,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/fences.tcl flow/lira_acc.tcl \
+		$(call sums,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/fences.tcl flow/lira_acc.tcl \
 		$(TOP_LAYOUT)/pdn.odb $(TOP_SDC) $(TOP_VIEWS))
 	$(call layout_stage,$(TOP_SETTINGS),place)
 

@@ -146,6 +146,23 @@ set fence_default west
 # of a dozen buffers, and their recovery slack moved by half a nanosecond with each partition view.
 set tree_release_registers {u_test_ctrl.region_rst_q*}
 
+# SPARE CELLS
+# Islands of one cell of each kind for a metal-only fix, on a grid over the west column and the
+# east strip and denser over the settings and status logic. The flop is the scan twin of the
+# design's registers.
+set spare_kinds {
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1
+  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1
+}
+set spare_pitch {250.0 250.0}                   ;# x y
+set spare_dense {u_settings.*}
+set spare_dense_pitch {150.0 150.0}
+set spare_dense_cells 40                        ;# cells of the named logic in a bin
+set spare_clearance 20.0                        ;# beyond macros and placement blockages
+set spare_distance_limit 250.0                  ;# Manhattan, row position to a whole island
+set spare_sample_step 10.0
+set spare_islands_planned 49
+
 # CLOCK TREE
 # A root buffer beside the clock pin feeds a spine buffer on the west column's east side, at
 # the middle channel's height. The spine drives a north and a south buffer, each midway

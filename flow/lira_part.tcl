@@ -58,6 +58,22 @@ set place_density 0.68
 # timing view then asked for a 6.488 ns period at the top.
 set tree_drivers {u_part_in.u_west_bypass u_part_in.u_middle_bypass u_part_in.u_east_bypass}
 
+# SPARE CELLS
+# Islands of one cell of each kind for a metal-only fix, on a grid over every row and denser
+# over the accumulation and drain logic. The flop is the scan twin of the design's registers.
+set spare_kinds {
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1
+  sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1
+}
+set spare_pitch {160.0 170.0}                   ;# x y, one line along the logic band
+set spare_dense {u_accum.* u_drain_port.*}
+set spare_dense_pitch {120.0 120.0}
+set spare_dense_cells 20                        ;# cells of the named logic in a bin
+set spare_clearance 20.0                        ;# beyond macros and placement blockages
+set spare_distance_limit 200.0                  ;# Manhattan, row position to a whole island
+set spare_sample_step 10.0
+set spare_islands_planned 40
+
 # CLOCK TREE
 # A root buffer beside the clock pin drives seven taps along the central band, 402.48 um apart,
 # and each tap takes the clock pins nearest to it. Taps 1, 3 and 5 lie on the x of the SRAM

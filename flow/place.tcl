@@ -140,6 +140,10 @@ foreach inst $anchored {
 }
 puts "[llength $anchored] registers placed beside their pins"
 
+# SPARE CELLS
+# Islands for metal-only fixes go in while the rest can still move, held where they stand.
+source flow/spares.tcl
+
 # FANOUT TREES
 # Inputs that reach hundreds of pins (scan enable, a reset pin) get trees built by
 # place: groups of at most 8 loads, then groups of 8 buffers up to one root, each buffer at the
