@@ -305,6 +305,148 @@ foreach net [$block getNets] {
   }
 }
 
+# SPARE CELLS
+# Islands are named spare_INDEX_ by the placement. Each must hold every kind, stand clear of
+# macros and blockages, and have its inputs tied and its outputs open, except the flop's clock.
+set islands {}
+set spare_cells 0
+set kind_counts {}
+foreach inst $cells {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> index]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict lappend islands $index $inst
+  if {![string match sg13g2_tie* $master]} {
+    dict incr kind_counts $master
+    incr spare_cells
+  }
+}
+
+set planned_kinds {}
+foreach kind $spare_kinds {
+  dict incr planned_kinds $kind
+}
+dict for {kind per_island} $planned_kinds {
+  set found [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+  set planned [expr {$per_island * $spare_islands_planned}]
+  puts "spare $kind: $found, planned $planned"
+  if {$found != $planned} {
+    miss "$found spare cells of kind $kind, the plan gives $planned"
+  }
+}
+dict for {kind found} $kind_counts {
+  if {![dict exists $planned_kinds $kind]} {
+    miss "$found spare cells of kind $kind, which the plan does not list"
+  }
+}
+
+set spare_keep_outs {}
+foreach inst $macros {
+  lassign [box [$inst getBBox]] x0 y0 x1 y1
+  lappend spare_keep_outs [list [expr {$x0 - $spare_clearance}] [expr {$y0 - $spare_clearance}] \
+    [expr {$x1 + $spare_clearance}] [expr {$y1 + $spare_clearance}]]
+}
+foreach blockage $placement_blockages {
+  lassign $blockage x0 y0 x1 y1
+  lappend spare_keep_outs [list [expr {$x0 - $spare_clearance}] [expr {$y0 - $spare_clearance}] \
+    [expr {$x1 + $spare_clearance}] [expr {$y1 + $spare_clearance}]]
+}
+
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set whole {}
+dict for {index members} $islands {
+  set held {}
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} {
+      dict incr held $master
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      miss "spare [$inst getName] is [$inst getPlacementStatus], not held"
+    }
+    set cell [box [$inst getBBox]]
+    foreach keep_out $spare_keep_outs {
+      if {[overlaps $cell $keep_out]} {
+        miss "spare [$inst getName] lies within $spare_clearance um of a macro or placement blockage"
+        break
+      }
+    }
+    lassign $cell cx0 cy0 cx1 cy1
+    set x0 [expr {min($x0, $cx0)}]
+    set y0 [expr {min($y0, $cy0)}]
+    set x1 [expr {max($x1, $cx1)}]
+    set y1 [expr {max($y1, $cy1)}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ne "CLK" && ($net eq "NULL" || ![tie_driven $net])} {
+        miss "spare input [$inst getName]/$pin is not tied"
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match sg13g2_tie* $master] &&
+          [llength [$net getITerms]] > 1} {
+        miss "spare output [$inst getName]/$pin drives [expr {[llength [$net getITerms]] - 1}] pins"
+      }
+    }
+  }
+  if {[lsort -stride 2 $held] eq [lsort -stride 2 $planned_kinds]} {
+    lappend whole [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+}
+puts [format "spares: %d cells in %d islands, %d of them whole, %.2f%% of %d cells" \
+  $spare_cells [dict size $islands] [llength $whole] [expr {100.0 * $spare_cells / max(1, [llength $cells])}] [llength $cells]]
+
+# Every row position outside the placement blockages, at the sample step, to the centre of the
+# nearest whole island.
+set worst 0.0
+set worst_at {}
+foreach row [$block getRows] {
+  lassign [box [$row getBBox]] rx0 ry0 rx1 ry1
+  set y [expr {($ry0 + $ry1) / 2}]
+  for {set x [expr {$rx0 + $spare_sample_step / 2}]} {$x < $rx1} {set x [expr {$x + $spare_sample_step}]} {
+    set blocked 0
+    foreach blockage $placement_blockages {
+      lassign $blockage bx0 by0 bx1 by1
+      if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set nearest 1e9
+    foreach island $whole {
+      lassign $island ix iy
+      set nearest [expr {min($nearest, abs($x - $ix) + abs($y - $iy))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_at [list $x $y]
+    }
+  }
+}
+puts [format "spares: %.1f um at most from a row position to a whole island, limit %.1f um" $worst $spare_distance_limit]
+if {$worst > $spare_distance_limit} {
+  miss [format "row position %.2f %.2f is %.1f um from the nearest whole spare island, over the limit of %.1f um" \
+    {*}$worst_at $worst $spare_distance_limit]
+}
+
 if {$misses > 0} {
   puts "floorplan check of $level: $misses misses"
   exit 1

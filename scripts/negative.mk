@@ -3,7 +3,7 @@
 # non-zero and its log holds the lines that the break must cause, because a crash or a missing
 # file also exits non-zero.
 NEGATIVE = $(CHECKS)/negative
-NEGATIVE_ALL = floorplan util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending
+NEGATIVE_ALL = floorplan floorplan-spares util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending
 NEGATIVE_CHECKS ?= $(NEGATIVE_ALL)
 NEGATIVE_THREADS = 4
 NEGATIVE_OPENROAD = $(CHECK_OPENROAD) -threads $(NEGATIVE_THREADS)
@@ -70,6 +70,29 @@ negative-floorplan:
 	LEVEL=lira_part DEF=$(WORK)/mirrored.def $(NEGATIVE_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(WORK)/check.log 2>&1 || status=$$?; \
 	$(call negative_verdict,floorplan,'^MISS: SRAM u_accum\.u_accum_p0_e\.u_macro has its pins on the top edge')
+
+# SPARE CELLS
+# Every spare island of the partition with a cell between x = 1,000 and 1,700 um is taken out
+# of the placed DEF, cells and connections, which leaves a stretch of the logic band without one.
+NEGATIVE_SPARES_FROM = 1000000
+NEGATIVE_SPARES_TO = 1700000
+
+negative-floorplan-spares:
+	@rm -rf $(WORK) && mkdir -p $(WORK)
+	@$(call negative_inputs,floorplan-spares,$(NEGATIVE_FLOORPLAN_DEF))
+	@cp $(NEGATIVE_FLOORPLAN_DEF) $(WORK)/place.def
+	@awk -v from=$(NEGATIVE_SPARES_FROM) -v to=$(NEGATIVE_SPARES_TO) \
+	  'NR == FNR { if ($$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$7 >= from && $$7 <= to) { \
+	      split($$2, part, "_"); gone[part[2]] = 1 }; next } \
+	  $$1 == "-" && $$2 ~ /^spare_[0-9]+_/ && $$3 ~ /^sg13g2_/ { split($$2, part, "_"); if (part[2] in gone) next } \
+	  { for (island in gone) gsub("[(] spare_" island "_[^ ]+ [^ ]+ [)] ?", ""); print }' \
+	  $(WORK)/place.def $(WORK)/place.def > $(WORK)/removed.def
+	@$(call negative_changed,floorplan-spares,$(WORK)/place.def,$(WORK)/removed.def)
+	@status=0; \
+	LEVEL=lira_part DEF=$(WORK)/removed.def $(NEGATIVE_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(WORK)/check.log 2>&1 || status=$$?; \
+	$(call negative_verdict,floorplan-spares,'^MISS: [0-9]+ spare cells of kind sg13g2_sdfrbpq_1. the plan gives [0-9]+$$' \
+	  '^MISS: row position .* from the nearest whole spare island. over the limit of [0-9.]+ um$$')
 
 # UTILIZATION
 # The rows north of the partition's logic band at 255.15 um are dropped, which halves the core
