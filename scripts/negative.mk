@@ -3,14 +3,14 @@
 # non-zero and its log holds the lines that the break must cause, because a crash or a missing
 # file also exits non-zero.
 NEGATIVE = $(CHECKS)/negative
-NEGATIVE_ALL = floorplan floorplan-spares util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending
+NEGATIVE_ALL = floorplan util scan four-state trunk flat flat-wires em em-sum em-narrow em-power route-drc route-slack route-pending
 NEGATIVE_CHECKS ?= $(NEGATIVE_ALL)
 NEGATIVE_THREADS = 4
 NEGATIVE_OPENROAD = $(CHECK_OPENROAD) -threads $(NEGATIVE_THREADS)
 NEGATIVE_STA = $(CHECK_STA) -threads $(NEGATIVE_THREADS)
 NEGATIVE_SIMULATE = $(call simulate,{files},{top},,{log})
 
-.PHONY: check-negative $(NEGATIVE_ALL:%=negative-%)
+.PHONY: check-negative $(NEGATIVE_ALL:%=negative-%) negative-floorplan-spares
 
 check-negative:
 	@unknown="$(filter-out $(NEGATIVE_ALL),$(NEGATIVE_CHECKS))"; \
@@ -56,10 +56,10 @@ negative_verdict = log=$(WORK)/check.log; \
 
 # FLOORPLAN
 # The north accumulation SRAM of lane pair 0 is mirrored where it stands, so its pins face
-# away from the logic band.
+# away from the logic band. The spare islands' run comes first.
 NEGATIVE_FLOORPLAN_DEF ?= $(PART_PLACED_DEF)
 
-negative-floorplan:
+negative-floorplan: negative-floorplan-spares
 	@rm -rf $(WORK) && mkdir -p $(WORK)
 	@$(call negative_inputs,floorplan,$(NEGATIVE_FLOORPLAN_DEF))
 	@cp $(NEGATIVE_FLOORPLAN_DEF) $(WORK)/place.def
@@ -77,6 +77,7 @@ negative-floorplan:
 NEGATIVE_SPARES_FROM = 1000000
 NEGATIVE_SPARES_TO = 1700000
 
+negative-floorplan-spares: WORK = $(NEGATIVE)/floorplan-spares
 negative-floorplan-spares:
 	@rm -rf $(WORK) && mkdir -p $(WORK)
 	@$(call negative_inputs,floorplan-spares,$(NEGATIVE_FLOORPLAN_DEF))
