@@ -151,7 +151,7 @@ set tree_release_registers {u_test_ctrl.region_rst_q*}
 # east strip and denser over the settings and status logic. The flop is the scan twin of the
 # design's registers.
 set spare_kinds {
-  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1
   sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1
 }
 set spare_pitch {250.0 250.0}                   ;# x y

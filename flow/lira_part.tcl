@@ -62,7 +62,7 @@ set tree_drivers {u_part_in.u_west_bypass u_part_in.u_middle_bypass u_part_in.u_
 # Islands of one cell of each kind for a metal-only fix, on a grid over every row and denser
 # over the accumulation and drain logic. The flop is the scan twin of the design's registers.
 set spare_kinds {
-  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xnor2_1
   sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1
 }
 set spare_pitch {160.0 170.0}                   ;# x y, one line along the logic band

@@ -158,7 +158,7 @@ proc spare_island {x y} {
   foreach inst [lrange $cells [llength $spare_ties] end] {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
       switch [$mterm getName] {
