@@ -395,7 +395,11 @@ dict for {index members} $islands {
       }
       set net [$iterm getNet]
       set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && $pin ne "CLK" && ($net eq "NULL" || ![tie_driven $net])} {
+      if {$pin eq "CLK"} {
+        if {$net eq "NULL" || [tie_driven $net]} {
+          miss "spare clock pin [$inst getName]/CLK is not on a clock"
+        }
+      } elseif {[$iterm isInputSignal] && ($net eq "NULL" || ![tie_driven $net])} {
         miss "spare input [$inst getName]/$pin is not tied"
       }
       if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match sg13g2_tie* $master] &&
