@@ -541,6 +541,122 @@ to 0.6 mm of repeated wire and 0.3 ns of clock skew between the levels take
 2.35 ns after the 0.2 ns uncertainty for its pin buffer and the register next
 to the pin.
 
+Spare cells
+-----------
+
+Each level carries islands of spare cells so that a late fix can be made in
+the metal layers alone. We sized the islands from the fixes that such an ECO
+is likely to need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fix
+     - Cells it takes
+   * - A condition inverted, or two inputs swapped
+     - An inverter, an XNOR (inversion under a control), a 2:1 mux
+   * - A gate added in a control or status cone
+     - NAND2, NOR2, AOI21 or OAI21, with an inverter for the other polarity
+   * - A register added, or its reset value changed
+     - The scan flop with reset that the registers use, and two inverters, on
+       D and Q, for a register that must reset to one
+   * - A delay on a hold path
+     - A buffer, or the two inverters in series
+   * - A buffer on a long net
+     - The buffer
+
+An island therefore holds two ``sg13g2_inv_1`` and one each of
+``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and
+``sg13g2_sdfrbpq_1``, ten cells in 47.0 um of one row with its four tie
+cells. Synthesis maps every register of both levels to ``sg13g2_dfrbpq_1``
+or ``_2``, and scan swaps them for ``sg13g2_sdfrbpq_*``, so the spare flop is
+the scan twin that a new register would get.
+
+Connections:
+
+- Every input is tied low through ``sg13g2_tielo`` cells of at most eight
+  loads, the limit of the kit's Liberty. The flop's ``RESET_B`` is tied high
+  through a ``sg13g2_tiehi``, so the flop is out of reset and its state is
+  defined after the first clock.
+- Every output is open.
+- The flop's clock pin is on ``core_clk``, so the clock tree reaches it and
+  balances it with the registers around it. A new register then needs no
+  clock wiring, which an ECO could not balance in metal alone.
+- The flop's ``SCE`` and ``SCD`` are tied low and the flop is on no scan
+  chain. A chain through a spare would shift an unused bit in every pattern,
+  and an ECO that uses the flop rewires one link of the nearest chain in
+  metal.
+- The combinational spares and the tie cells are held from repair and
+  resizing. The flop cannot be held, because the tree builder must connect
+  its clock pin, but it is not resized either, since scan flops are barred
+  from repair.
+
+Islands are placed after the first global placement, fixed where they stand,
+so that the timed placement and every later stage flow around them. Each
+level's settings give the grid, the dense logic and the limits below:
+
+- A grid over the core at no more than the level's pitch. A grid point in a
+  keep-out gets no island.
+- An extra island at the middle of every bin of the dense pitch that holds at
+  least a set number of the named logic's cells: the accumulation and drain
+  logic of the partition (``u_accum``, ``u_drain_port``), and the settings
+  and status logic of the top (``u_settings``).
+- More islands, each as near the farthest row position as the keep-outs
+  allow, until no row position outside the placement blockages is farther
+  from a whole island than the distance limit (Manhattan, to the island's
+  centre).
+- No island within 20 um of a macro or a placement blockage. The channels
+  beside the SRAMs and the partitions block Metal1 to Metal4, so an ECO's
+  wires could not reach a spare there. The top's middle channel holds only
+  the clock branch's repeaters, and its rows are left out of the distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Setting or result
+     - ``lira_part``
+     - ``lira_acc``
+   * - Grid pitch (x by y)
+     - 160 by 170 um, one line along the logic band
+     - 250 by 250 um
+   * - Dense bins
+     - 120 um, 20 cells or more
+     - 150 um, 40 cells or more
+   * - Distance limit
+     - 200 um
+     - 250 um
+   * - Islands (grid, dense, gaps)
+     - 40 (20, 10, 10)
+     - 49 (22, 8, 19)
+   * - Spare cells, and tie cells
+     - 400 and 160
+     - 490 and 196
+   * - Share of the synthesized cells
+     - 1.5% of 26,389
+     - 1.5% of 33,154
+   * - Farthest row position from a whole island
+     - 197.7 um
+     - 247.2 um
+
+The top's limit is wider because its rows cover about twice the partition's
+area with only a quarter more cells, so at the same share of cells its
+islands stand farther apart.
+
+The spares add about 7,000 um2 (0.5 points) to the partition's cells. The
+core is not resized, so utilization at the start stays at the planned 62.0%
+of the synthesized cells and macros. Placed, the partition is at 66.6% and
+finished at 69.6%, against 66.1% and 69.3% without spares (release 1.2's
+layout), and the top's logic fills 41.4% and 43.2% of its rows, against 40.6%
+and 42.4%. The run record "Spare cells" gives the timing beside them.
+
+The floorplan check holds each level to the island count above, kind by kind,
+and to the distance limit, and fails an island that is not whole, not fixed,
+within the clearance, with an input that no tie cell drives, a driven output,
+or a flop's clock pin open.
+
 Clock trunk
 -----------
 

@@ -494,6 +494,22 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,132,330
+   * - `spare_cells`_, ``lira_part``, 40 spare islands
+     - sign-off slack
+     - 0.311
+     - 0
+     - 0.076
+     - 
+     - 0
+     - 990,332
+   * - `spare_cells`_, ``lira_acc``, 49 spare islands
+     - sign-off slack
+     - 0.272
+     - 0
+     - 0.117
+     - 
+     - 0
+     - 7,154,865
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -517,3 +533,4 @@ own on sign-off's netlist and parasitics.
 .. _release_1_2: release_1_2.rst
 .. _eco_saturation: eco_saturation.rst
 .. _release_1_3: release_1_3.rst
+.. _spare_cells: spare_cells.rst
