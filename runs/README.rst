@@ -502,7 +502,6 @@ own on sign-off's netlist and parasitics.
      - 
      - 
      - 
-
    * - `flow_signoff_timing`_, ``lira_part``, LEF via resistance in the flow
      - sign-off slack
      - 0.336
@@ -519,6 +518,22 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,121,173
+   * - `spare_cells`_, ``lira_part``, 40 spare islands
+     - sign-off slack
+     - 0.311
+     - 0
+     - 0.076
+     - 
+     - 0
+     - 990,332
+   * - `spare_cells`_, ``lira_acc``, 49 spare islands
+     - sign-off slack
+     - 0.272
+     - 0
+     - 0.117
+     - 
+     - 0
+     - 7,154,865
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -544,3 +559,4 @@ own on sign-off's netlist and parasitics.
 .. _release_1_3: release_1_3.rst
 .. _flow_signoff_timing: flow_signoff_timing.rst
 .. _flat_timing_coupling: flat_timing_coupling.rst
+.. _spare_cells: spare_cells.rst
