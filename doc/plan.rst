@@ -628,6 +628,9 @@ level's settings give the grid, the dense logic and the limits below:
    * - Distance limit
      - 200 um
      - 250 um
+   * - Islands required, at least
+     - 36
+     - 45
    * - Islands (grid, dense, gaps)
      - 40 (20, 10, 10)
      - 49 (22, 8, 19)
@@ -652,8 +655,9 @@ finished at 69.6%, against 66.1% and 69.3% without spares (release 1.2's
 layout), and the top's logic fills 41.4% and 43.2% of its rows, against 40.6%
 and 42.4%. The run record "Spare cells" gives the timing beside them.
 
-The floorplan check holds each level to the island count above, kind by kind,
-and to the distance limit, and fails an island that is not whole, not fixed,
+The dense bins and the gap islands follow the placement, so the count moves by
+a few islands from one netlist to the next. The floorplan check holds each
+level to at least the required count, kind by kind, and to the distance limit, and fails an island that is not whole, not fixed,
 within the clearance, with an input that no tie cell drives, a driven output,
 or a flop's clock pin open.
 

@@ -161,7 +161,7 @@ set spare_dense_cells 40                        ;# cells of the named logic in a
 set spare_clearance 20.0                        ;# beyond macros and placement blockages
 set spare_distance_limit 250.0                  ;# Manhattan, row position to a whole island
 set spare_sample_step 10.0
-set spare_islands_planned 49
+set spare_islands_planned 45                     ;# at least; dense bins and gaps vary with placement
 
 # CLOCK TREE
 # A root buffer beside the clock pin feeds a spine buffer on the west column's east side, at

@@ -72,7 +72,7 @@ set spare_dense_cells 20                        ;# cells of the named logic in a
 set spare_clearance 20.0                        ;# beyond macros and placement blockages
 set spare_distance_limit 200.0                  ;# Manhattan, row position to a whole island
 set spare_sample_step 10.0
-set spare_islands_planned 40
+set spare_islands_planned 36                     ;# at least; dense bins and gaps vary with placement
 
 # CLOCK TREE
 # A root buffer beside the clock pin drives seven taps along the central band, 402.48 um apart,

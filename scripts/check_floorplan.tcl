@@ -330,9 +330,9 @@ foreach kind $spare_kinds {
 dict for {kind per_island} $planned_kinds {
   set found [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
   set planned [expr {$per_island * $spare_islands_planned}]
-  puts "spare $kind: $found, planned $planned"
-  if {$found != $planned} {
-    miss "$found spare cells of kind $kind, the plan gives $planned"
+  puts "spare $kind: $found, planned at least $planned"
+  if {$found < $planned} {
+    miss "$found spare cells of kind $kind, the plan gives at least $planned"
   }
 }
 dict for {kind found} $kind_counts {

@@ -93,7 +93,7 @@ negative-floorplan-spares:
 	@status=0; \
 	LEVEL=lira_part DEF=$(WORK)/removed.def $(NEGATIVE_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(WORK)/check.log 2>&1 || status=$$?; \
-	$(call negative_verdict,floorplan-spares,'^MISS: [0-9]+ spare cells of kind sg13g2_sdfrbpq_1. the plan gives [0-9]+$$' \
+	$(call negative_verdict,floorplan-spares,'^MISS: [0-9]+ spare cells of kind sg13g2_sdfrbpq_1. the plan gives at least [0-9]+$$' \
 	  '^MISS: row position .* from the nearest whole spare island. over the limit of [0-9.]+ um$$')
 
 # UTILIZATION
