@@ -499,8 +499,8 @@ The models leave out:
   too tight;
 - every path inside the block, and its power. The models carry only port arcs,
   checks, clock tree paths, pin loads and limits;
-- coupling capacitance. The extraction gives none, so the views hold no
-  crosstalk.
+- crosstalk. The extracted SPEFs hold coupling capacitances, which the timer
+  takes to ground, so no delay or noise from crosstalk is in the views.
 
 Open items
 ----------

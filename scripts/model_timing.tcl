@@ -112,9 +112,20 @@ if {$view eq "flat"} {
   if {[llength $spef_warnings] > 0} {
     fail "[llength $spef_warnings] SPEF reader warnings, the first: [lindex $spef_warnings 0]; see $stem.spef_warnings.txt"
   }
+  # A driver with no load, such as a spare cell's open output, has no wires to read
   report_parasitic_annotation -report_unannotated > $stem.annotation.txt
   set report [open $stem.annotation.txt]
-  set unannotated [regexp -all -line {^\s+u_part\d+/} [read $report]]
+  set unannotated 0
+  foreach name [regexp -all -line -inline {^\s+u_part\d+/\S+} [read $report]] {
+    set pin [get_pins -quiet [string map {\\ {}} [string trim $name]]]
+    if {$pin eq ""} {
+      fail "cannot find the unannotated driver [string trim $name]"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr unannotated
+    }
+  }
   close $report
   if {$unannotated > 0} {
     fail "$unannotated pins inside the partitions are on nets without wires, see $stem.annotation.txt"

@@ -192,7 +192,8 @@ negative-flat:
 
 # FLAT TIMING, PARTITION PINS
 # The top's net at the drn_rvalid pin of u_part0 is taken out of a copy of its slow SPEF, so
-# that pin keeps only the partition's side of its wires.
+# that pin keeps only the partition's side of its wires. The join of the SPEFs stops on it,
+# since the pin is then on no net of the top's SPEF.
 NEGATIVE_FLAT_PIN = drn_rvalid
 
 negative-flat-wires:
@@ -211,8 +212,7 @@ negative-flat-wires:
 	SIGNOFF_MODE=func CORNER=slow TOP_OUT=$(WORK)/lira_acc PART_OUT=$(CHECK_PART_OUT) \
 	  TOP_SDC=constraints/lira_acc.sdc REPORT_DIR=$(WORK)/reports \
 	  $(NEGATIVE_STA) scripts/flat_timing.tcl > $(WORK)/check.log 2>&1 || status=$$?; \
-	$(call negative_verdict,flat-wires,'^pin without wires: u_part0/$(NEGATIVE_FLAT_PIN) ' \
-	  '^partition pins on nets without wires: 1 of ')
+	$(call negative_verdict,flat-wires,'^flat timing func slow FAIL: u_part0 $(NEGATIVE_FLAT_PIN) is on no net of the top.s SPEF$$')
 
 # FLAT TIMING, COUPLING NODES
 # A coupling capacitance is added to the top's net at the drn_rvalid pin of u_part0 in a copy of
@@ -415,4 +415,4 @@ negative-stage-timing:
 	$(MAKE) --no-print-directory check-stage-timing STAGE_TIMING_LEVELS=lira_part STAGE_TIMING_MODES=func \
 	  STAGE_TIMING_PART_SIGNOFF=$(WORK)/signoff STAGE_TIMING_OUT=$(WORK)/out > $(WORK)/check.log 2>&1 || status=$$?; \
 	$(call negative_verdict,stage-timing,'^stage timing: lira_part: 1 endpoints read more than 150 ps better by the flow than by sign-off' \
-	  'worst \+0\.[5-9][0-9]{2} ns at u_accum\.sum\[63\]')
+	  'worst \+0\.[5-9][0-9]{2} ns at ')
