@@ -103,13 +103,13 @@ if {$view eq "flat"} {
   file delete $stitched
 
   # The reader drops the capacitance at any node that it cannot find, so every warning fails
-  set report [open $stem.spef_warnings.txt w]
-  foreach warning $spef_warnings {
-    puts $report $warning
-  }
-  close $report
   puts "model timing: [llength $spef_warnings] SPEF reader warnings"
   if {[llength $spef_warnings] > 0} {
+    set report [open $stem.spef_warnings.txt w]
+    foreach warning $spef_warnings {
+      puts $report $warning
+    }
+    close $report
     fail "[llength $spef_warnings] SPEF reader warnings, the first: [lindex $spef_warnings 0]; see $stem.spef_warnings.txt"
   }
   # A driver with no load, such as a spare cell's open output, has no wires to read
