@@ -6,9 +6,33 @@ its four partitions and 28 SRAMs inside. These notes give what the chip owner
 needs to place it, feed it, clock it, time it and test it. The ports and
 registers themselves are specified in the Lira-ACC interface document.
 
-The figures come from the run of release 1.2 (commit 422e9ba): the
-layouts that its flow builds from a clean checkout, the whole sign-off run of
-each level on them, and ``make handoff`` on the same layouts.
+The figures come from the run of release 1.2 (commit 422e9ba), except where
+a release below gives its own: the layouts that its flow builds from a clean
+checkout, the whole sign-off run of each level on them, and ``make handoff``
+on the same layouts.
+
+Release 1.4
+-----------
+
+Release 1.4 (commit bc575b9) is the database for tape-out, built by the whole
+flow from sources that hold the saturating sums. ``make handoff`` writes its
+views to ``build/handoff`` with the steps, files and checks below. For the
+chip owner:
+
+- The register map is release 1.3's, with ``STATUS`` bit 6,
+  ``sum_saturated``.
+- Both levels carry islands of spare cells for a metal-only fix: inverters,
+  buffers, NAND2, NOR2, XNOR2, 2:1 muxes, AOI21, OAI21 and scan flops with
+  reset, with their inputs tied and outputs open. The spare flops are clocked
+  by ``core_clk`` and are on no scan chain. The chains are stitched again
+  by the flow, and ``make scan-check`` gives their lengths.
+- The block draws 581.4 mW at the typical corner over the dense part of the
+  workload, with static drop 0.611% VDD and 0.846% VSS, and current density at
+  0.628 of the derated limit at most (Metal1).
+- Flat insertion is 3.400 ns and flat skew 0.626 ns at the slow corner.
+
+The rest of these notes gives release 1.2's figures. Release 1.4's own
+figures are those listed here and in its run record ("Release 1.4 run").
 
 Release 1.3
 -----------

@@ -631,15 +631,15 @@ level's settings give the grid, the dense logic and the limits below:
    * - Islands required, at least
      - 36
      - 45
-   * - Islands (grid, dense, gaps)
-     - 40 (20, 10, 10)
-     - 49 (22, 8, 19)
+   * - Islands in the release 1.4 run
+     - 37
+     - 49
    * - Spare cells, and tie cells
-     - 400 and 160
+     - 370 and 148
      - 490 and 196
    * - Share of the synthesized cells
-     - 1.5% of 26,389
-     - 1.5% of 33,154
+     - 1.4% of 26,984
+     - 1.5% of 33,191
    * - Farthest row position from a whole island
      - 197.7 um
      - 247.2 um
@@ -648,12 +648,12 @@ The top's limit is wider because its rows cover about twice the partition's
 area with only a quarter more cells, so at the same share of cells its
 islands stand farther apart.
 
-The spares add about 7,000 um2 (0.5 points) to the partition's cells. The
+The spares add about 6,500 um2 (0.5 points) to the partition's cells. The
 core is not resized, so utilization at the start stays at the planned 62.0%
-of the synthesized cells and macros. Placed, the partition is at 66.6% and
-finished at 69.6%, against 66.1% and 69.3% without spares (release 1.2's
-layout), and the top's logic fills 41.4% and 43.2% of its rows, against 40.6%
-and 42.4%. The run record "Spare cells" gives the timing beside them.
+of the synthesized cells and macros. In the release 1.4 run the partition was
+at 67.2% placed and 71.3% finished, and the top's logic filled 40.9% and 42.6%
+of its rows. The run records "Spare cells" and "Release 1.4 run" give the
+timing beside them.
 
 The dense bins and the gap islands follow the placement, so the count moves by
 a few islands from one netlist to the next. The floorplan check holds each

@@ -1,6 +1,57 @@
 Lira-ACC releases
 =================
 
+Release 1.4
+-----------
+
+Release 1.4 of Lira-ACC is the database for tape-out: the top ``lira_acc``
+with four placed copies of ``lira_part``, as the flow of commit bc575b9
+builds them from a clean checkout, with saturating sums in the sources and
+spare cells at both levels. Its figures come from one clean run, whose record
+is "Release 1.4 run" among the run records. Both levels give SIGNOFF PASS,
+the partition on 29 checks and the top on 30, the kit's extra DRC rules pass
+at both, and nothing stands in ``signoff/pending``.
+
+What changed since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The saturating sums are in the RTL, bench and model, which equal release
+  1.3's patched copy. This RTL change after freeze is release 1.3's
+  specified and reviewed change (the Lira-ACC interface, "Saturated sums",
+  and design review rows 18 to 26). The whole flow builds it, so no
+  functional ECO stands between the sources and the layout.
+- The saturation scenario runs after ``mbist_faults`` as the bench's twelfth
+  run, and the model's tests and the eleven mutants of the new logic are in
+  ``make check`` and CI.
+- The ``eco-*`` targets, the ECO configurations and the ECO's scripts are
+  retired at head, since their patches are now in the sources. Release 1.2
+  is built by ``make signoff`` at commit 422e9ba and release 1.3 by
+  ``make eco-signoff`` at commit cd845ec. The locked limits are unchanged.
+- Both levels carry islands of spare cells for metal-only fixes (the plan,
+  "Spare cells"): 37 in the partition and 49 at the top, ten cells each with
+  their tie cells.
+- The flow reads vias at the technology LEF's resistance, as sign-off does,
+  where the platform's settings gave a tenth of it. The partition's setup
+  rose from +0.156 to +0.218 ns and its hold from +0.075 to +0.097 ns.
+- The SPEF join renames every coupling node onto its net, so flat timing and
+  the models' flat reference read no SPEF warning. No flat figure moved.
+- ``make check-stage-timing`` compares the flow's slack with sign-off's, and
+  ``make extra-drc`` runs the kit's extra DRC rules on both levels.
+
+Targets and results of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README gives them, from the release 1.4 run, and that run's record
+compares them with release 1.3.
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow reads slow-corner setup up to 0.11 ns better than sign-off, from
+  its nominal extraction. Its setup repair keeps 0.3 ns for that.
+- The partition's run with the extra rules does not check density.
+- Release 1.2's weaknesses of the supply solver and the four-state run stand.
+
 Release 1.3
 -----------
 

@@ -534,6 +534,22 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,154,865
+   * - `release_1_4`_, ``lira_part``, release run (bc575b9)
+     - sign-off
+     - 0.218
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 1,014,302
+   * - `release_1_4`_, ``lira_acc``, release run (bc575b9)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -560,3 +576,4 @@ own on sign-off's netlist and parasitics.
 .. _flow_signoff_timing: flow_signoff_timing.rst
 .. _flat_timing_coupling: flat_timing_coupling.rst
 .. _spare_cells: spare_cells.rst
+.. _release_1_4: release_1_4.rst
