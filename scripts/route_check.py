@@ -166,7 +166,9 @@ def check_level(level, layout, messages, pending, corners, stage="route"):
         misses.append(f"{level}: {faults[0]} opens or unrouted nets in the routed wiring")
 
     # Constraints that match nothing
-    for log in sorted({"route.log", f"{stage}.log", "finish.log"}):
+    # A metal ECO routes in its finish stage alone and has no route stage of its own
+    logs = {f"{stage}.log", "finish.log"} | ({"route.log"} if stage != "finish" else set())
+    for log in sorted(logs):
         for number, line in enumerate(read_lines(layout / log), 1):
             if messages["empty_match"].match(line) or messages["no_effect"].match(line):
                 misses.append(f"{level}: {log}:{number}: constraint matches nothing: {line.strip()[:160]}")
