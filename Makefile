@@ -177,3 +177,7 @@ extra-drc-part:
 
 extra-drc-top:
 	$(SIGNOFF) signoff/lira_acc.extra.toml --only drc --out build/signoff/lira_acc-extra
+
+# RELEASE 1.5 ECO
+# The dropped-push flag, as patches that eco/eco.mk applies to a copy of the sources
+include eco/eco.mk
