@@ -1,0 +1,11 @@
+--- a/rtl/top/lira_settings.sv
++++ b/rtl/top/lira_settings.sv
+@@ -555,7 +555,7 @@
+     read_source[READ_ID]          = ID_VALUE;
+     read_source[READ_CTRL]        = {31'd0, enable};
+     read_source[READ_STATUS]      = {25'd0, sum_saturated, coef_error, commit_pending, draining, closing, busy, ready};
+-    read_source[READ_ERROR]       = {30'd0, drop_error, coef_error};
++    read_source[READ_ERROR]       = {30'd0, coef_error, drop_error};
+     read_source[READ_PUSH_COUNT]  = {16'd0, push_count};
+     read_source[READ_PUSHES]      = {16'd0, pushes};
+     read_source[READ_DROPPED]     = dropped;
