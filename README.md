@@ -125,7 +125,10 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the reference model's tests and the mutants of the saturating
-sums. Other targets:
+sums. On release 1.5's patched copy (`eco/eco.mk`) it also runs the patched
+model's tests, the twelve bench runs in the simulator and in Verilator, the
+idle four-state run of the top and the mutants of the dropped-push flag. Other
+targets:
 
 | Target | What it builds |
 |---|---|
