@@ -7,8 +7,11 @@ failing case that they worked through by hand. A later reading of the plan
 added rows 11 and 12. The margin plan for release 1.1, in which every supply
 tap is on TopMetal2, was reviewed the same way and added rows 13 to 17. The
 release 1.3 change to saturating sums was reviewed the same way, by a reader
-given only the specification and the patches, and added rows 18 to 26. The
-table keeps the fix and the test or run that covers each case. Bench runs are
+given only the specification and the patches, and added rows 18 to 26. Rows
+27 to 30 hold the hazards of the release 1.5 change, the sticky flag
+``ERROR.push_dropped``: its set and clear meeting in one cycle, each reset
+alone, the first access after each reset, and the new flop in scan and in the
+four-state run. The table keeps the fix and the test or run that covers each case. Bench runs are
 named by their ``+test`` argument.
 
 .. list-table::
@@ -150,3 +153,23 @@ named by their ``+test`` argument.
      - low
      - The limit flag joins the crossing list beside the drain's end, with its repeaters. The plan gives 2,892 scan flops per partition and three more at the top, with restitched chains and new patterns. ``STATUS.draining`` falls two edges after the last transfer, and the bit is named ``sum_saturated``.
      - Floorplan crossing check and scan chain length check of the ECO run, not yet made, and document review
+   * - 27
+     - A push is dropped in the cycle in which an ``ERROR`` write with bit 1 set takes effect. A flag that gives the clear priority ends at 0, and a host that read the flag, then cleared it, never learns of that drop. A flag set from the counter's registered drop, which leaves out the cycle of a ``clear_counters`` write, misses a drop there that ``DROPPED`` does not count either, so nothing reports it.
+     - serious
+     - The set wins over the clear, and the flag is set from the drop decision itself, so a drop in the cycle of a ``clear_counters`` write sets it too. The interface states both cases.
+     - Bench run ``reg_reset_drop_error`` (the ``drop_error`` part), in both simulators: a sweep of 61 steps puts a dropped push 1 to 61 cycles after the start of a ``clear_counters`` write and 0 to 60 cycles after the start of a clearing ``ERROR`` write posted at the same ``reg_clk`` phase, and in each step the flag must agree with ``DROPPED``, which leaves out a drop in its own clear's cycle. The flag must read 1 after every ``clear_counters`` step. Model test ``test_clears_meet_a_drop``, and mutants ``clear_wins``, ``set_on_drop_event`` and ``set_outside_clear`` caught
+   * - 28
+     - A register reset alone in a window, with a write in flight and the flag set. A flag cleared with the bridge, or by a core-side reset taken from both domains, loses a drop that the host has not read. A flag that a core reset leaves set reports a drop from before the reset, when every other register is back at its reset value.
+     - serious
+     - The flag has the core reset only, as every core register has. A register reset alone leaves it, and the core reset clears it.
+     - Bench run ``reg_reset_drop_error``: a register reset in a window with a write in flight and the flag set, which reads 1 after it and after the window, and a core reset in a window with a write in flight, after which the flag reads 0 and the replayed write lands. Mutants ``cleared_by_register_reset`` and ``reset_ignored`` caught
+   * - 29
+     - A host reads ``ERROR`` in the first ``reg_clk`` cycle after a reset ends. After a core reset the flag must already read 0, and after a register reset alone still 1. A flop without a reset would give an unknown ``reg_rdata``, and the new ``ID`` must be read there as well.
+     - minor
+     - No change to the bridge or the read path. The flag's reset is asynchronous with the core reset, so it is 0 before the first read.
+     - Bench run ``reg_reset_drop_error``: ``ERROR`` and ``ID`` read in the first cycle after a core reset (also the run's first core reset, in four states) and after a register reset. Mutants ``reset_ignored`` (read unknown), ``id_unchanged`` and ``id_bit_swapped`` caught
+   * - 30
+     - The flag is a new ``core_clk`` flop in the top. Left out of scan it is never tested by the patterns. Stitched in, it lengthens one chain, and a shift simulation or pattern set at the old length fails. Without a known value after reset it would leave ``reg_rdata`` unknown in the idle four-state run.
+     - minor
+     - The layout ECO stitches the flop into the nearest top-level ``core_clk`` chain and gives the chain's new length. The flop has the core reset.
+     - The layout ECO's scan shift simulation through every chain at the new length, run on the layout side, which gives the figure. ``make eco-four-state`` on the patched top (no control output unknown)

@@ -219,6 +219,13 @@ sampled at the same clock edge as the transfer of the last beat, or later, is
 accepted. Clearing ``CTRL.enable`` lets the running window finish, keeps the
 partial sums and stops accepting pushes.
 
+From release 1.5 every dropped push also sets the sticky flag
+``ERROR.push_dropped``, so a host that polls the register port sees lost data
+beside ``ERROR.coef_error``. This includes a drop that ``DROPPED`` leaves
+uncounted because a ``clear_counters`` write takes effect in its cycle. An
+``ERROR`` write with bit 1 set clears the flag, and one with bit 1 clear leaves
+it. The core reset clears it, and a register reset alone leaves it.
+
 Sum stream
 ~~~~~~~~~~
 
@@ -329,8 +336,8 @@ they stand at that push.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C524131
-     - Block identifier
+     - 0x4C524132
+     - Block identifier, 0x4C524131 before release 1.5
    * - 0x001
      - ``CTRL``
      - RW
@@ -345,7 +352,7 @@ they stand at that push.
      - ``ERROR``
      - RW1C
      - 0
-     - [0] ``coef_error``, a coefficient access was rejected
+     - [0] ``coef_error``, a coefficient access was rejected. [1] ``push_dropped``, from release 1.5, a push was dropped since the last clear
    * - 0x004
      - ``PUSH_COUNT``
      - RW
@@ -467,7 +474,9 @@ Requests that meet
    * - ``mbist_en`` raised during function
      - March C- overwrites every SRAM. Sums, coefficients and the delay buffer are lost, and a core reset is needed before functional use
    * - ``CTRL.clear_counters`` with a drop in the same cycle
-     - The counter is cleared, and the drop is not counted
+     - The counter is cleared, and the drop is not counted. From release 1.5 the drop sets ``ERROR.push_dropped``
+   * - ``ERROR`` write with bit 1 set and a drop in the same cycle (from release 1.5)
+     - ``ERROR.push_dropped`` stays set, since the set wins. A drop in an earlier cycle is cleared with the flag
    * - ``CTRL.clear_counters`` while a drain sends beats at a limit (from release 1.3)
      - A clear that takes effect at edge n clears ``STATUS.sum_saturated`` for the limit beats transferred up to edge n - 3. A limit beat transferred at edge n - 2 or later sets the bit again, so here the set wins, unlike a drop against ``DROPPED``. The write reaches the core at an edge that the host cannot predict, so after a clear during a drain the bit reliably covers only the beats sent after ``reg_ack`` rises
 
@@ -481,8 +490,9 @@ Core reset alone (``core_rst_n`` low):
 
 - Acquisition stops, a drain in progress is dropped (``sum_valid`` falls at
   once and no further beat of that spectrum is sent), and the sums are lost.
-- Every register returns to its reset value (``STATUS.sum_saturated`` included),
-  the estimate to zero, and ``evt_out`` to zero.
+- Every register returns to its reset value (``STATUS.sum_saturated`` and
+  ``ERROR.push_dropped`` included), the estimate to zero, and ``evt_out`` to
+  zero.
 - After release the init sweep runs, and ``STATUS.ready`` rises within 300
   cycles.
 - The register port withholds ``reg_ack`` during the reset. An access whose

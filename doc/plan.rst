@@ -206,6 +206,15 @@ limit and the test on the beats misses none. A sum that reaches a limit
 exactly, with no clamping, is held and sets the bit too, because a drained
 value cannot tell the two cases apart.
 
+From release 1.5 a host that polls the register port also learns of lost
+pushes from ``ERROR.push_dropped``, and ``ID`` reads 0x4C524132. The flag is
+one flop in ``settings`` on the core reset, set at the edge that ends the
+cycle in which a push is judged dropped, one edge before ``DROPPED`` counts it.
+It is set from the drop decision itself rather than from the counter's
+registered copy, which leaves out the cycle of a ``clear_counters`` write, so
+that every drop reaches the flag. An ``ERROR`` write with bit 1 set clears it unless a drop
+sets it at the same edge. The flag is not in ``STATUS``.
+
 Timing of a transient
 ---------------------
 
@@ -482,6 +491,13 @@ scan flops, and the top adds three (the limit flag in ``sum_out``, its copy in
 ``settings`` and the sticky bit). The ECO restitches the scan chains of both
 levels and regenerates the scan patterns. The area and utilization after the
 change come from the ECO's synthesis, which has not run yet.
+
+Release 1.5 adds one flop to the top, ``drop_error`` in ``settings``, and
+leaves the partition as it is. Its metal-only ECO stitches the flop into the
+nearest top-level ``core_clk`` chain, which grows by one. The patched top
+synthesizes to 33,233 cells with 6,692 registers, against 33,199 and 6,691 for
+the release 1.4 sources with the same script (run record "Dropped-push flag for
+release 1.5").
 
 Top outline
 ~~~~~~~~~~~
