@@ -550,6 +550,14 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,139,147
+   * - `eco_drop_error`_, ``lira_acc``, release 1.5 patches (103d7d2)
+     - synthesis
+     - -0.770
+     - -95.97
+     - 
+     - 
+     - 
+     - 964,217
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -577,3 +585,4 @@ own on sign-off's netlist and parasitics.
 .. _flat_timing_coupling: flat_timing_coupling.rst
 .. _spare_cells: spare_cells.rst
 .. _release_1_4: release_1_4.rst
+.. _eco_drop_error: eco_drop_error.rst
