@@ -181,3 +181,6 @@ extra-drc-top:
 # RELEASE 1.5 ECO
 # The dropped-push flag, as patches that eco/eco.mk applies to a copy of the sources
 include eco/eco.mk
+
+# The metal ECO of the top on release 1.4's routed database, its sign-off and hand-off
+include eco/layout.mk

@@ -14,8 +14,13 @@ aim_timing_at_signoff
 read_spef $out_dir/final_$corner.spef
 
 # REPORTS
-# Paths through the ECO's new nets, and the worst of the whole level beside them.
-set report $out_dir/eco_timing_${timing_mode}_$corner.rpt
+# Paths through the ECO's new nets, and the worst of the whole level beside them. A negative run
+# writes its reports elsewhere.
+set report_dir $out_dir
+if {[info exists ::env(REPORT_DIR)]} {
+  set report_dir $::env(REPORT_DIR)
+}
+set report $report_dir/eco_timing_${timing_mode}_$corner.rpt
 set eco_nets [get_nets eco_*]
 report_checks -through $eco_nets -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
   > $report
@@ -40,7 +45,7 @@ foreach side {max min} {
     set failed 1
   }
 }
-set file [open $out_dir/eco_timing_${timing_mode}_$corner.txt w]
+set file [open $report_dir/eco_timing_${timing_mode}_$corner.txt w]
 puts $file [join $summary \n]
 close $file
 puts [join $summary \n]
