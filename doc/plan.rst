@@ -677,6 +677,80 @@ level to at least the required count, kind by kind, and to the distance limit, a
 within the clearance, with an input that no tie cell drives, a driven output,
 or a flop's clock pin open.
 
+Metal ECO of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the top is release 1.4's base masks with changed metal. The
+change (``ERROR.push_dropped`` and the new ``ID``) is made by
+``flow/eco_spares.tcl`` on release 1.4's routed top from two whole islands
+planned over ``u_settings``. The partition, its views and its sign-off are
+release 1.4's. No cell is added, removed, moved or resized, and the fill and
+decap cells stay where they are.
+
+The stage finds every point by walking the netlist from registers that keep
+their RTL names, so the same script would find them in a rebuilt layout:
+
+- The read value's bit 1 meets the read stage at the first gate on the path
+  from ``read_select[6]`` to ``acc_rdata[1]`` whose other input depends on
+  ``read_zero``. The island nearest that gate gives an ``a21oi``, which is low
+  while the ID select or the ERROR select with the flag is high, an inverter
+  on the old value and a ``nand2`` that joins the two into their OR.
+- The ID select reaches bit 0 through inverters to one gate of several
+  inputs. That pin is tied to the level it has while the select is low, from
+  the same island's tie-high cell. The check that no path is left from the
+  select to bit 0 runs in the stage.
+- The flag takes the island nearest the drop counter's event register: its
+  flop, a ``nor2`` of the two inputs of the event gate that are not the clear
+  (the drop decision), a ``nand2`` of ``acc_wdata[1]`` and the ERROR address
+  decode, an ``o21ai`` with the register write (low) and the flag, and the
+  ``mux2`` that sets the flag on a drop and keeps it otherwise. The flop's
+  ``RESET_B`` moves from its tie to the event register's core reset.
+- The flop goes into the top's ``core_clk`` chain ahead of the nearest chain
+  flop, with that flop's scan enable, and the chain list is written again.
+  The flop was a leaf of the clock tree from the start, so the tree does not
+  change.
+
+Every net that gains or loses a pin loses its wires and is routed again (27
+nets), and no other wire changes. The release's fill is kept, taken out only
+where a new wire comes within a rule's space of it, and made again in those
+windows with the release's rules (``flow/eco_fill.py``). The ECO has no repair
+margin of its own, so its timing is read in every mode at both corners with
+sign-off's 1.12 and 0.88 times the nominal capacitance (``make eco-timing``).
+A violation through the new nets would be fixed in the same stage with spare
+cells only. None was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Kind
+     - Used (island)
+     - Left at the top
+   * - ``sg13g2_sdfrbpq_1``
+     - 1 (6)
+     - 48
+   * - ``sg13g2_nand2_1``
+     - 2 (6, 7)
+     - 47
+   * - ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 1 each (6)
+     - 48 each
+   * - ``sg13g2_a21oi_1``
+     - 1 (7)
+     - 48
+   * - ``sg13g2_inv_1``
+     - 1 (7)
+     - 97
+   * - ``sg13g2_buf_2``, ``sg13g2_xnor2_1``
+     - none
+     - 49 each
+   * - ``sg13g2_tiehi`` (as a tie for a new pin)
+     - 2 (6, 7)
+     - 47 whole islands' ties
+
+Eight of the top's 490 spare cells are used and 47 of its 49 islands are left
+whole. The scan chain of bit 18 grows from 1,650 to 1,651 flops.
+
 Clock trunk
 -----------
 

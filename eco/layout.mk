@@ -17,7 +17,7 @@ $(ECO_TOP_OUTPUTS:%=$(ECO_TOP)/%) &: $(call sums,$(LAYOUT_SCRIPTS) flow/eco_spar
 		flow/lira_acc.tcl $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/scan_chains.txt $(TOP_SDC) $(TOP_VIEWS) $(PART_GDS))
 	mkdir -p $(ECO_TOP)
 	$(ECO_TOP_SETTINGS) START_DB=$(TOP_LAYOUT)/final.odb START_CHAINS=$(TOP_LAYOUT)/scan_chains.txt \
-		THREADS=$(PNR_THREADS) CORNERS=slow $(PNR) flow/eco_spares.tcl > $(ECO_TOP)/finish.log 2>&1 || \
+		THREADS=$(PNR_THREADS) CORNERS="$(REPAIR_CORNERS)" $(PNR) flow/eco_spares.tcl > $(ECO_TOP)/finish.log 2>&1 || \
 		{ tail -n 20 $(ECO_TOP)/finish.log; echo "lira_acc metal ECO stopped"; exit 1; }
 
 # The release's fill, taken out and made again only around the new wires
@@ -152,3 +152,13 @@ eco-negative: $(ECO_TOP_MADE) $(ECO_SYNTH)/lira_acc/lira_acc.v
 	  -rd fixed="$(ECO_BASE_LAYERS) Metal2.drawing" -rd threads=$(PNR_THREADS) > $(ECO_NEGATIVE)/layers.log 2>&1 || status=$$?; \
 	$(call eco_expect,eco-layers,$(ECO_NEGATIVE)/layers.log,'^gds layers FAIL: fixed layers differ: Metal2'); \
 	exit $$failed
+
+# PICTURE
+doc/images/lira_acc_1_5_eco.png: $(call sums,flow/eco_image.tcl flow/common.tcl $(ECO_TOP)/final.def $(ECO_TOP)/eco_changes.txt)
+	mkdir -p $(@D) build/eco/image
+	LEVEL=lira_acc OUT_DIR=build/eco/image THREADS=$(PNR_THREADS) DEF=$(ECO_TOP)/final.def CHANGES=$(ECO_TOP)/eco_changes.txt \
+		BLOCK_LEFS="$(PART_LEF)" IMAGE=$@ WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/eco_image.tcl > build/eco/image/image.log 2>&1 || \
+		{ tail -n 20 build/eco/image/image.log; exit 1; }
+
+eco-images: doc/images/lira_acc_1_5_eco.png

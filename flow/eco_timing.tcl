@@ -36,9 +36,9 @@ foreach side {max min} {
   if {[llength $ends] == 0} {
     error "no $side path runs through the ECO's nets"
   }
-  set eco_slack [get_property [lindex $ends 0] slack]
+  set eco_slack [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
   set worst [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-  set level_slack [get_property [lindex $worst 0] slack]
+  set level_slack [tcl::mathfunc::min {*}[lmap end $worst {get_property $end slack}]]
   lappend summary [format "%s %s %s eco %.3f level %.3f" $timing_mode $corner $side $eco_slack $level_slack]
   if {$eco_slack < 0} {
     puts "eco timing: $side slack through the ECO's nets is [format %.3f $eco_slack] ns in $timing_mode at $corner"
