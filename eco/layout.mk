@@ -147,7 +147,7 @@ eco-negative: $(ECO_TOP_MADE) $(ECO_SYNTH)/lira_acc/lira_acc.v
 	status=0; klayout -zz -r flow/eco_fill.py -rd old=$(TOP_LAYOUT)/final.gds -rd new=$(TOP_LAYOUT)/final.gds \
 	  -rd out=$(ECO_NEGATIVE)/fill.gds -rd rule_file=flow/fill.json -rd threads=$(PNR_THREADS) \
 	  > $(ECO_NEGATIVE)/fill.log 2>&1 || status=$$?; \
-	$(call eco_expect,eco-fill,$(ECO_NEGATIVE)/fill.log,'already has fill on Metal1'); \
+	$(call eco_expect,eco-fill,$(ECO_NEGATIVE)/fill.log,'already has fill on Activ'); \
 	status=0; klayout -zz -r scripts/gds_layers.py -rd old=$(TOP_LAYOUT)/final.gds -rd new=$(ECO_TOP)/final.gds \
 	  -rd fixed="$(ECO_BASE_LAYERS) Metal2.drawing" -rd threads=$(PNR_THREADS) > $(ECO_NEGATIVE)/layers.log 2>&1 || status=$$?; \
 	$(call eco_expect,eco-layers,$(ECO_NEGATIVE)/layers.log,'^gds layers FAIL: fixed layers differ: Metal2'); \
