@@ -151,7 +151,8 @@ flow floorplan-check:
 endif
 
 # Every level from the sources to GDS, the whole sign-off of each, then the project's own
-# checks on what sign-off wrote. A failure stops nothing until the end. The run records its
+# checks on what sign-off wrote, then release 1.5's metal ECO of the top with its sign-off and
+# checks. A failure stops nothing until the end. The run records its
 # figures in runs/signoff.csv, which is committed with the run's summaries.
 OWN_CHECKS = check-flat check-trunk check-em check-util scan-check check-four-state check-route check-stage-timing check-negative
 FINAL_NETLISTS = FOUR_STATE_PART_NETLIST=build/layout/lira_part/final.v \
@@ -164,6 +165,7 @@ signoff: all
 	$(SIGNOFF) --record signoff/lira_part.toml || failed=1; \
 	$(SIGNOFF) --record signoff/lira_acc.toml || failed=1; \
 	$(MAKE) -k equiv $(OWN_CHECKS) $(FINAL_NETLISTS) || failed=1; \
+	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 # EXTRA DRC RULES

@@ -89,7 +89,7 @@ ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECK_TOP_OUT=$(ECO_SIGNOFF_TOP) TRUNK
 ECO_OWN_CHECKS = eco-verify eco-timing eco-route eco-scan eco-four-state eco-four-state-netlist eco-layers \
 	eco-release-checks eco-negative
 
-eco-signoff: $(ECO_TOP_MADE) eco-src
+eco-signoff: $(ECO_TOP_MADE) $(ECO_SYNTH)/lira_acc/lira_acc.v eco-src
 	failed=0; \
 	$(SIGNOFF) --record signoff/lira_acc.eco.toml || failed=1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) || failed=1; \

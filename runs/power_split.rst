@@ -200,7 +200,7 @@ Decision
 The rise is real power of the release 1.4 layout, and sign-off's inputs are
 right. It is not a consequence of the design change either: the tree builder
 traded about 7 mW a partition for setup slack, which the flow's setting allows
-and nobody asked for. We count it as the flow's.
+and no requirement asks for. We count it as a fault of the flow.
 
 The fix, for the next full build of the layout, is ``-max_skew 0`` on the
 gated nets' ``clock_tree_synthesis`` call. By the trial above it takes the gated trees back to 443 buffers and the

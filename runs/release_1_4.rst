@@ -107,8 +107,10 @@ worst hold the sum register into the SRAM write data (``sum[65]`` to
 ``A_DIN[1]``). The top's recovery rose from +0.185 to +1.367 ns. Flat skew
 rose by 0.1 ns, to 0.626 ns, from the partition's later registers (3.400 ns
 latest against the top's 3.035 ns). Power rose by 7 mW a partition and 28 mW
-at the top, of which the spare flops on the clock tree and the clock buffers
-that reach them are one part; we did not split it further.
+at the top. The split by group made after this release (record "Power of
+releases 1.3 and 1.4 by group") puts all of it in the partition's clock
+trees below the clock gates, which the tree builder built with skew on
+purpose, and 0.25 mW on the spare cells.
 
 Sign-off
 --------
