@@ -142,6 +142,31 @@ proc fanin_registers {inst pin} {
   return $names
 }
 
+# A tapped signal is taken from the copy of it, behind buffers of its own repair, that has a
+# pin nearest the new load, so that the new wire loads no far driver. A first trial took the
+# register write from its gate at the bridge, 640 um from the island, and cost the write's
+# worst path 0.09 ns at sign-off.
+proc nearest_copy {net load} {
+  set point [center $load]
+  set best ""
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set reach [distance $point [center $inst]]
+      if {$best eq "" || $reach < [lindex $best 1]} {
+        set best [list $current $reach]
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return [lindex $best 0]
+}
+
 # SPARE ISLANDS
 # An island is whole while none of its cells has an input off its own tie nets and no output
 # drives a load. The nearest whole island to a point gives its cells of the kinds asked for.
@@ -314,20 +339,21 @@ foreach iterm [[pin_net $access_valid Q] getITerms] {
 if {$write_enable eq ""} {
   error "no gate forms the register write from acc_valid and acc_write"
 }
-puts "eco: register write (low) from net [$write_enable getName]"
 
 set flag_net [new_net eco_drop_error]
 set drop_net [new_net eco_push_dropped]
 set write_net [new_net eco_error_write_n]
 set keep_net [new_net eco_drop_error_keep_n]
 set next_net [new_net eco_drop_error_next]
-rewire $drop_gate A [lindex $drop_inputs 0]
-rewire $drop_gate B [lindex $drop_inputs 1]
+rewire $drop_gate A [nearest_copy [lindex $drop_inputs 0] $drop_gate]
+rewire $drop_gate B [nearest_copy [lindex $drop_inputs 1] $drop_gate]
 rewire $drop_gate Y $drop_net
-rewire $write_gate A [pin_net $write_data_1 Q]
-rewire $write_gate B [pin_net $read_error D]
+rewire $write_gate A [nearest_copy [pin_net $write_data_1 Q] $write_gate]
+rewire $write_gate B [nearest_copy [pin_net $read_error D] $write_gate]
 rewire $write_gate Y $write_net
 rewire $keep_gate A1 $write_net
+set write_enable [nearest_copy $write_enable $keep_gate]
+puts "eco: register write (low) from net [$write_enable getName]"
 rewire $keep_gate A2 $write_enable
 rewire $keep_gate B1 $flag_net
 rewire $keep_gate Y $keep_net
@@ -395,9 +421,9 @@ set value_net [pin_net $merge_inst $merge_pin]
 set term_net [new_net eco_read_term_n]
 set value_low_net [new_net eco_read_value_n]
 set joined_net [new_net eco_read_value]
-rewire $read_gate A1 [pin_net $read_error Q]
+rewire $read_gate A1 [nearest_copy [pin_net $read_error Q] $read_gate]
 rewire $read_gate A2 $flag_net
-rewire $read_gate B1 [pin_net $read_id Q]
+rewire $read_gate B1 [nearest_copy [pin_net $read_id Q] $read_gate]
 rewire $read_gate Y $term_net
 rewire $read_inverter A $value_net
 rewire $read_inverter Y $value_low_net
