@@ -172,4 +172,4 @@ named by their ``+test`` argument.
      - The flag is a new ``core_clk`` flop in the top. Left out of scan it is never tested by the patterns. Stitched in, it lengthens one chain, and a shift simulation or pattern set at the old length fails. Without a known value after reset it would leave ``reg_rdata`` unknown in the idle four-state run.
      - minor
      - The layout ECO stitches the flop into the nearest top-level ``core_clk`` chain and gives the chain's new length. The flop has the core reset.
-     - The layout ECO's scan shift simulation through every chain at the new length, run on the layout side, which gives the figure. ``make eco-four-state`` on the patched top (no control output unknown)
+     - ``make eco-scan`` on the ECO's netlist: all 21 chains shift through at their new lengths, the flop in chain 18 at 1,651 flops (release 1.5 run). ``make eco-four-state`` on the patched top and ``make eco-four-state-netlist`` on the ECO's netlist (no control output unknown)

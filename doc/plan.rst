@@ -710,8 +710,11 @@ their RTL names, so the same script would find them in a rebuilt layout:
   The flop was a leaf of the clock tree from the start, so the tree does not
   change.
 
-Every net that gains or loses a pin loses its wires and is routed again (27
-nets), and no other wire changes. The release's fill is kept, taken out only
+Each signal that the new cells read is taken from the copy of it, behind the
+buffers of its own repair, that has a pin nearest the new cell. Taken at its
+driver, the register write would have loaded a small gate 640 um away and cost
+its worst path 0.09 ns. Every net that gains or loses a pin loses its wires and
+is routed again (27 nets), and no other wire changes. The release's fill is kept, taken out only
 where a new wire comes within a rule's space of it, and made again in those
 windows with the release's rules (``flow/eco_fill.py``). The ECO has no repair
 margin of its own, so its timing is read in every mode at both corners with

@@ -1,6 +1,60 @@
 Lira-ACC releases
 =================
 
+Release 1.5
+-----------
+
+Release 1.5 of Lira-ACC is release 1.4's base masks with changed metal. It
+adds the sticky flag ``ERROR.push_dropped`` and reads ``ID`` as 0x4C524132
+(the Lira-ACC interface, registers), made as a metal-only ECO of release
+1.4's routed top from the spare cells already placed there. The partition,
+its views and its sign-off are release 1.4's. Its figures come from one
+clean run, whose record is "Release 1.5 run" among the run records. The
+partition and release 1.4's top still give SIGNOFF PASS, the ECO's top gives
+SIGNOFF PASS on 31 checks, the kit's extra DRC rules pass on the ECO's GDS,
+and nothing stands in ``signoff/pending``.
+
+What changed since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The change is a patch in ``eco/`` (RTL, model, bench and scenarios) that
+  make applies to a copy. The sources at head stay release 1.4's, so make
+  still rebuilds release 1.4 first. The bench keeps twelve runs: the flag's
+  scenario follows ``reg_reset`` in one run. Its 14 mutants, the patched
+  bench in both simulators, the model's tests and the four-state run are in
+  ``make check`` and CI. Design review rows 27 to 30 hold the change's
+  hazards.
+- ``flow/eco_spares.tcl`` makes the change on release 1.4's routed top with
+  eight spare cells and two tie cells of islands 6 and 7, reroutes 27 nets,
+  and stitches the new register into scan chain 18, which grows to 1,651
+  flops (the plan, "Metal ECO of release 1.5"). No cell is added, removed,
+  moved or resized, which sign-off's frozen check and goals hold.
+- The release's metal fill is kept and made again only around the new
+  wires. Metal2 to Metal5, Via1 to Via4 and their fill differ from release
+  1.4 (the integration notes list them). No base layer differs.
+- ``make signoff`` ends with ``make eco-signoff``, and the ECO's stage,
+  routing check, function check and scan shift run in CI.
+- The power rise of release 1.4 was split by group (record "Power of
+  releases 1.3 and 1.4 by group"): it is the partition's clock trees below
+  the clock gates, built with skew on purpose, not the spare cells.
+
+Targets and results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README gives them, from the release 1.5 run, and that run's record
+compares them with release 1.4.
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The partition's gated clock trees draw about 7 mW more than a balanced
+  build would, by the power split's estimate. The fix (``-max_skew`` 0 on
+  those trees) changes the base masks, so it waits for the next full build
+  of the layout.
+- The refill beside new wires keeps the release's grid and leaves some
+  holes; sign-off's density rules passed on the result.
+- Release 1.4's open items stand.
+
 Release 1.4
 -----------
 

@@ -558,6 +558,62 @@ own on sign-off's netlist and parasitics.
      - 
      - 
      - 964,217
+   * - `power_split`_, ``lira_part`` and ``lira_acc``, releases 1.3 and 1.4
+     - power split
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `eco_fill_check`_, ``lira_acc``, synthetic ECO of release 1.4 (b4a42bf)
+     - fill and layers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `eco_metal`_, ``lira_acc``, first metal ECO (3770976)
+     - sign-off
+     - 0.177
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
+   * - `eco_metal`_, ``lira_acc``, write tapped nearest (d56e78d)
+     - own timing
+     - 0.239
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 7,139,147
+   * - `release_1_5`_, ``lira_part``, release run (b2f2b44)
+     - sign-off
+     - 0.218
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 1,014,302
+   * - `release_1_5`_, ``lira_acc``, release 1.4's top rebuilt (b2f2b44)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
+   * - `release_1_5`_, ``lira_acc``, metal ECO (d56e78d)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -586,3 +642,7 @@ own on sign-off's netlist and parasitics.
 .. _spare_cells: spare_cells.rst
 .. _release_1_4: release_1_4.rst
 .. _eco_drop_error: eco_drop_error.rst
+.. _power_split: power_split.rst
+.. _eco_fill_check: eco_fill_check.rst
+.. _eco_metal: eco_metal.rst
+.. _release_1_5: release_1_5.rst

@@ -20,19 +20,19 @@ lira_acc-eco,bench_drain_cycles,4096
 lira_acc-eco,bench_power_from_ns,137217
 lira_acc-eco,bench_power_to_ns,162811
 lira_acc-eco,bench_push_cycles,512
-lira_acc-eco,cell_area_um2,853911
+lira_acc-eco,cell_area_um2,860728
 lira_acc-eco,core_area_um2,8.81513e+06
 lira_acc-eco,die_area_um2,9.96906e+06
-lira_acc-eco,excepted_endpoints,3544
+lira_acc-eco,excepted_endpoints,3546
 lira_acc-eco,exceptions,10
-lira_acc-eco,hold_slack_ns,0.106953
+lira_acc-eco,hold_slack_ns,0.10568
 lira_acc-eco,max_delays_ns,6.45
 lira_acc-eco,period_ns,6.45
-lira_acc-eco,power_mw,553.096
-lira_acc-eco,setup_slack_ns,0.18506
-lira_acc-eco,synth_cells,33191
-lira_acc-eco,timed_endpoints,48373
-lira_acc-eco,wire_length_um,3.38069e+06
+lira_acc-eco,power_mw,581.417
+lira_acc-eco,setup_slack_ns,0.269561
+lira_acc-eco,synth_cells,33225
+lira_acc-eco,timed_endpoints,48382
+lira_acc-eco,wire_length_um,3.40992e+06
 lira_part,bench_drain_cycles,4096
 lira_part,bench_power_from_ns,137217
 lira_part,bench_power_to_ns,162811
