@@ -11,6 +11,111 @@ a release below gives its own: the layouts that its flow builds from a clean
 checkout, the whole sign-off run of each level on them, and ``make handoff``
 on the same layouts.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's base masks with changed metal in the top. Only
+the top's GDS, netlist, SPEF and timing models change; the partition's views
+are release 1.4's. ``make eco-handoff`` writes the views to
+``build/eco/handoff`` with the steps, files and checks of release 1.4's
+hand-off. For the chip owner:
+
+- ``ERROR[1]`` is ``push_dropped``, RW1C, and ``ID`` reads 0x4C524132.
+- The top's abstract (LEF) is release 1.4's byte for byte, which the hand-off
+  checks with ``cmp``, and so are its pins and outline.
+- Scan chain 18 (``scan_in[18]`` to ``scan_out[18]``) holds 1,651 flops, one
+  more than in release 1.4. The other 20 chains keep their lengths.
+- Power, IR drop and current density are release 1.4's to the figures given
+  (581.4 mW, 0.611% VDD, 0.846% VSS, 0.628 of the derated limit at most).
+- The top's timing models differ from flat timing by +0.014 ns optimistic at
+  most (hold of ``reg_rdata[9]``), and the abstract matches the GDS on 586 of
+  586 pins.
+
+Mask layers that differ from release 1.4, from ``make eco-layers``, a
+layer-by-layer comparison of the two GDS files. Sign-off's frozen check holds
+the base layers and every cell in place, so this list leaves them out; no
+layer below Metal1 differs, and the comparison fails on any change to Activ,
+GatPoly, Cont, NWell, pSD, nSD or the Activ fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 24 40
+
+   * - Layer
+     - GDS
+     - XOR (um2)
+     - Extent (um)
+   * - Metal2, and its fill
+     - 10/0, 10/22
+     - 149.4, 110.0
+     - (470.8, 1162.0) to (796.4, 1691.1)
+   * - Via1
+     - 19/0
+     - 0.7
+     - (616.7, 1297.7) to (676.9, 1443.2)
+   * - Via2
+     - 29/0
+     - 5.7
+     - (470.8, 1162.0) to (796.4, 1691.0)
+   * - Metal3, and its fill
+     - 30/0, 30/22
+     - 196.8, 183.0
+     - (469.3, 1162.0) to (797.5, 1691.0)
+   * - Via3
+     - 49/0
+     - 1.8
+     - (472.7, 1162.0) to (796.4, 1691.0)
+   * - Metal4, and its fill
+     - 50/0, 50/22
+     - 124.1, 38.0
+     - (472.7, 1162.0) to (796.4, 1691.1)
+   * - Via4
+     - 66/0
+     - 0.4
+     - (532.7, 1303.2) to (796.4, 1680.1)
+   * - Metal5, and its fill
+     - 67/0, 67/22
+     - 41.1, 178.0
+     - (532.7, 1303.2) to (796.5, 1680.1)
+
+Metal1 gained seven shapes that lie inside existing Metal1, so its mask does
+not change (XOR 0). TopMetal1, TopMetal2 and their vias do not change.
+
+The picture shows the 27 rerouted nets and every cell on them, over the
+area that they span (``make eco-images``).
+
+.. image:: images/lira_acc_1_5_eco.png
+   :width: 300
+   :alt: The metal ECO's rerouted nets and the cells on them
+
+Spare cells of the top used by the ECO, and those left. Each island keeps its
+tie cells in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Used
+     - Left
+   * - ``sg13g2_sdfrbpq_1``, ``sg13g2_nor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - 48 each
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 47
+   * - ``sg13g2_inv_1``
+     - 1
+     - 97
+   * - ``sg13g2_buf_2``, ``sg13g2_xnor2_1``
+     - 0
+     - 49 each
+   * - ``sg13g2_tiehi`` as a tie for a new pin
+     - 2
+     - 47 islands left whole
+
+The partition's 37 islands are untouched.
+
 Release 1.4
 -----------
 

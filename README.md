@@ -13,109 +13,88 @@ cells and 28 SRAMs.
 
 <img src="doc/images/lira_acc.png" width="600" alt="The routed top: delay SRAMs in the west column, four partitions with six SRAMs each, the clock trunk, the event bus stages in the east strip, and pins coloured by interface">
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the design and flow of commit bc575b9, the database for
-tape-out. Its figures come from one `make signoff`, one `make extra-drc` and
-one `make handoff` on a clean checkout of that commit with an empty `build/`,
-recorded in [runs/release_1_4.rst](runs/release_1_4.rst). Commits 6cd51c8 and
-dca5330 mend three of the project's own checks that failed in that run. They
-change no input of the layouts or of sign-off, and the failed checks and the
-hand-off were run again with them in the same build.
+Release 1.5 is release 1.4's base masks with changed metal. It adds the
+sticky flag `ERROR.push_dropped` and reads `ID` as 0x4C524132, made as a
+metal-only ECO of release 1.4's routed top from spare cells that were already
+placed: no cell is added, removed, moved or resized, and 27 nets are routed
+again. The partition and its views are release 1.4's. The change is a patch
+in `eco/` that make applies to a copy of the sources, which stay release
+1.4's (the plan, "Metal ECO of release 1.5"; the interface's registers).
 
-Both levels give SIGNOFF PASS, the partition on 29 checks and the top on 30,
-and the kit's extra DRC rules pass at both. `signoff/pending` is empty, and
-release 1.4 is signed off.
+Its figures come from one clean run, recorded in
+[runs/release_1_5.rst](runs/release_1_5.rst): `make signoff` on a clean clone
+of commit b2f2b44, then, at commit d56e78d, `make eco-signoff`,
+`make eco-extra-drc` and `make eco-handoff`. The partition, release 1.4's top
+and the ECO's top give SIGNOFF PASS, the kit's extra DRC rules pass on the
+ECO's GDS, and `signoff/pending` is empty. Release 1.5 is signed off.
 
-Against release 1.3 it changes four things:
-
-- The saturating sums are in the sources. This RTL change after freeze is
-  release 1.3's specified and reviewed change (the interface's "Saturated
-  sums", review rows 18 to 26). The sources equal release 1.3's patched copy.
-- Both levels carry islands of spare cells for metal-only fixes, placed by the
-  flow after the first global placement (the plan, "Spare cells").
-- The flow reads vias at the technology LEF's resistance, as sign-off does,
-  where the platform's settings gave a tenth of it.
-- Flat timing joins the SPEFs with every coupling node renamed onto its net.
-
-Releases 1.2 (commit 422e9ba) and 1.3 (commit cd845ec) are built from their
-own commits, with `make signoff` and `make eco-signoff`. Their targets and
-results, and what changed in each release, are in
-[doc/release.rst](doc/release.rst). The chip owner's notes for the hard block
-are [doc/integration.rst](doc/integration.rst).
+Releases 1.2 to 1.4 and what changed in each are in
+[doc/release.rst](doc/release.rst). The chip owner's notes for the hard block,
+with the mask layers that release 1.5 changes, are
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-From the release 1.4 run. The sign-off summaries are
-[runs/lira_part_signoff.txt](runs/lira_part_signoff.txt) and
-[runs/lira_acc_signoff.txt](runs/lira_acc_signoff.txt).
+From the release 1.5 run. The top's figures are the ECO's, and the
+partition's are release 1.4's, which the run rebuilt with the same results.
+The sign-off summaries are in [runs/](runs/README.rst).
 
-| Target | Limit | `lira_part` | `lira_acc` | Source |
+| Target | Limit | `lira_part` | `lira_acc` (1.5) | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | sign-off |
+| Cells added, removed, moved or resized by the ECO | 0 | | 0, 27 nets rerouted | sign-off frozen check |
+| Base layers against release 1.4 | unchanged | | unchanged | sign-off, `make eco-layers` |
 | Setup at the slow corner, every mode | >= 0 ns | +0.218 ns | +0.270 ns, SRAM read | sign-off |
 | Recovery at the slow corner | >= 0 ns | +0.967 ns (shift) | +1.232 ns (shift) | sign-off |
 | Hold at the fast corner, every mode | >= 0 ns | +0.097 ns | +0.106 ns | sign-off |
+| Paths through the ECO's nets, sign-off's wire scaling | >= 0 ns | | +1.997 ns setup, +0.236 ns hold | `make eco-timing` |
 | Static IR drop at the workload | 0.48% / 1.12% | 0.110% VDD, 0.120% VSS | 0.611% VDD, 0.846% VSS | sign-off |
 | Current density at 1.25 times the workload | 0.42 of the LEF DC limit | 0.561 of it at most (Metal1) | 0.628 (Metal1), 0.512 (TopMetal2) | `make check-em` |
-| Insertion delay, flat | 5.1 ns | | 3.400 ns, slow corner | `make check-flat` |
-| Skew across the hierarchy, flat | 0.8 ns | | 0.626 ns, slow corner | `make check-flat` |
+| Insertion delay and skew, flat | 5.1 ns, 0.8 ns | | 3.400 ns, 0.626 ns, slow corner | `make check-flat` |
 | SRAM clock to capture flops (plan) | 0.1 ns | | 0.039 ns slow, 0.020 ns fast | `make check-flat` |
-| Flat setup and hold, every mode | >= 0 ns | | +0.218 ns, +0.097 ns, 0 SPEF warnings | `make check-flat` |
-| Timing models against flat timing | 0.02 ns optimistic | | +0.014 ns optimistic at most (hold of `reg_rdata[9]`), -0.133 ns pessimistic at most | `make handoff` |
-| Abstract against GDS | no miss | | 0 misses, 586 of 586 pins | `make handoff` |
-| Cycles per push, back to back | 512 | 512 | | bench run `workload` |
-| Cycles per drain, `sum_ready` high | 4,096 | 4,096 | | bench run `workload` |
-| Cells at synthesis | about 27,000 and 33,000 | 26,984 | 33,191 | sign-off size check |
-| Spare cells | about 1% to 2% | 37 islands, 370 cells, 1.37% | 49 islands, 490 cells, 1.48% | `make check-floorplan` |
-| Farthest row position from a whole island | 200 um, 250 um (plan) | 197.7 um | 247.2 um | `make check-floorplan` |
-| Partition utilization | 62% at the start, 72% at most | 62.0% planned, 67.2% placed, 71.3% final | | `make check-util` |
+| Timing models against flat timing | 0.02 ns optimistic | | +0.014 ns optimistic at most (hold of `reg_rdata[9]`), -0.133 ns pessimistic at most | `make eco-handoff` |
+| Abstract against GDS, and against release 1.4 | no miss, unchanged | | 0 misses, 586 of 586 pins; the LEF equals release 1.4's | `make eco-handoff` |
+| Cycles per push and per drain | 512, 4,096 | 512, 4,096 | | bench run `workload` |
 | Power at the workload, typical corner | | 113.3 mW | 581.4 mW | sign-off |
-| DRC, with the kit's extra rules, and LVS | no marker | 0 and clean | 0 and clean | sign-off, `make extra-drc` |
-| Router violations | 0 | 0 | 0 | `make check-route` |
+| DRC, with the kit's extra rules, and LVS | no marker | 0 and clean | 0 and clean | sign-off, `make eco-extra-drc` |
+| Router violations | 0 | 0 | 0 | `make check-route`, `make eco-route` |
 | Mutants caught | 85%, 70% of control | 28 of 30, 18 of 20 | 30 of 30, 17 of 20 | sign-off |
-| Mutants of the saturating sums | every one | 11 of 11 | | `make check-mutants` |
+| Mutants of the dropped-push flag | every one | | 14 of 14 | `make eco-mutants` |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off |
-| Equivalence of the final netlists | proved | proved | proved | sign-off, `make equiv` |
-| Scan shift through every chain | no mismatch | 4 chains pass | 21 chains pass | `make scan-check` |
-| Flow against sign-off slack, worst endpoints | 0.15 ns optimistic | +0.110 ns | +0.063 ns | `make check-stage-timing` |
+| Equivalence of the final netlists | proved | proved | proved against the changed RTL | sign-off |
+| Scan shift through every chain | no mismatch | 4 chains pass | 21 chains pass, chain 18 at 1,651 | `make eco-scan` |
+| Spare cells left | | 370 in 37 islands | 482 in 47 whole islands | the plan |
 
 ## Closed and open
 
-Closed in release 1.4, each with its figure in the table above:
+Closed in release 1.5, each with its figure above:
 
-- Saturating sums in the sources, with the saturation scenario in the
-  bench's twelfth run, the model's tests and the eleven mutants of the new
-  logic in `make check` and CI.
-- Spare cell islands at both levels, held by the floorplan check, which fails
-  on a layout with islands removed.
-- The flow reads vias as sign-off does, and `make check-stage-timing`
-  compares its slack with sign-off's on the worst 20 setup and 20 hold
-  endpoints of each mode and corner
-  ([runs/flow_signoff_timing.rst](runs/flow_signoff_timing.rst)).
-- Flat timing and the models' flat reference read the joined SPEFs with no
-  warning, and fail on any
-  ([runs/flat_timing_coupling.rst](runs/flat_timing_coupling.rst)).
-- The kit's extra DRC rules and `make check-route` ran in the release run.
+- The dropped-push flag and the new `ID` as a patch, with a bench sweep of a
+  dropped push across the clearing write, each reset alone, the first access
+  after each reset, 14 mutants caught, and review rows 27 to 30.
+- The metal-only ECO of the top from its spare cells, stitched into scan, its
+  timing read at sign-off's wire scaling, and its fill made again only around
+  the new wires.
+- The power rise of release 1.4 is split by group: it is the partition's
+  gated clock trees, built with skew on purpose, and 0.25 mW of spare cells
+  ([runs/power_split.rst](runs/power_split.rst)).
 
 Still open: nothing in `signoff/pending`. Known weaknesses:
 
+- The partition's gated clock trees draw about 7 mW more than balanced trees
+  would. The fix changes the base masks and waits for the next full build.
 - The flow extracts both corners at nominal capacitance, where sign-off takes
-  1.12 and 0.88 times it, so it reads slow-corner setup up to 0.11 ns better
-  than sign-off. Its setup repair keeps 0.3 ns for that.
+  1.12 and 0.88 times it. The ECO reads its own timing at sign-off's scaling.
+- The ECO's refill keeps the release's fill grid and leaves a few holes beside
+  new wires. Sign-off's density rules pass.
 - The partition's extra DRC run does not check density; the top's does.
-- The solver joins each of the top's south VSS straps to the margin bus only
-  through a resistor along the whole strap, so its drop there is
-  pessimistic.
-- The four-state run cannot see a missing reset on the partition's control
-  outputs, which settle before the watched cycles. Its negative run uses the
-  top.
-- The count of spare islands follows placement, so the floorplan check holds
-  each level to a least count and to the distance limit, not to an exact
-  figure.
+- Release 1.2's weaknesses of the supply solver and the four-state run stand.
 
 RTL freeze: commit 591c5c4. From there an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test, and after the tape-out base it is made as
+an ECO patch in `eco/`.
 
 ## Building and testing
 
@@ -143,9 +122,13 @@ targets:
 | `make check-route` | both routed levels: router violations, opens, constraints that match nothing, and negative slack that `signoff/pending` does not list |
 | `make check-stage-timing` | the flow's slack against sign-off's on sign-off's worst endpoints of each mode and corner |
 | `make check-negative` | every own check on an input broken on purpose, passing only when each check fails |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the project's own checks, then the ECO |
 | `make extra-drc` | the kit's extra DRC rules on both levels' GDS, after `make signoff` |
 | `make handoff` | the hard block's views for chip integration, in `build/handoff` |
+| `make eco-src eco-synth` | release 1.5's patched copy of the sources and its synthesis |
+| `make eco-layout` | the metal ECO on release 1.4's routed top, its fill and its timing at sign-off's wires |
+| `make eco-signoff` | the ECO's sign-off and own checks (also run by `make signoff`) |
+| `make eco-extra-drc eco-handoff` | the kit's extra DRC rules on the ECO's GDS, and release 1.5's hand-off in `build/eco/handoff` |
 
 Results go under `build/`, which should be a link to a folder outside the
 checkout.
