@@ -105,7 +105,8 @@ items: ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` 0, and ``nets_rerouted`` 27, which are the stage's own list.
 
 ``flow/eco_fill.py`` kept the release's fill and took out the squares near new
-wires::
+wires, on the first layout (commit 3770976; the release run gives the final
+figures)::
 
     layer     wire +um2  wire -um2     kept  removed    added  fill -um2  fill +um2  space  gap
     Activ                             43036        0        0        0.0        0.0
