@@ -29,6 +29,11 @@ Sign-off
     PASS  frozen       7 of 7 items passed
     PASS  goals        7 of 7 items passed
 
+The kit's extra DRC rules on the ECO's GDS (``make eco-extra-drc``, 52
+minutes)::
+
+    PASS  drc          3 of 3 items passed, 3111 s
+
 The ECO's configuration judged the changed RTL and bench (``eco/`` applied to
 a copy) on the ECO's layout, with the same locked limits. Its equivalence and
 rtl checks proved the spare-cell netlist against the changed RTL, its gate
@@ -155,3 +160,11 @@ Not run or weak
   sign-off's equiv and rtl checks proved it.
 - The partition's gated clock trees keep release 1.4's extra power (record
   "Power of releases 1.3 and 1.4 by group").
+- ``make eco-extra-drc`` and ``make eco-handoff`` ran side by side, and both
+  computed the patched copy's stamps when they started. The extra DRC run
+  printed ``mv: cannot stat 'build/stamps/eco-src.next'`` (and the same for
+  the simulation stamp) and went on with the stamps that the hand-off wrote;
+  the copy's content did not change. The stamps are not written for
+  concurrent calls of make.
+- The hand-off's manifest names the commit "with local changes", which are
+  the figures that ``--record`` wrote into ``runs/signoff.csv``.
