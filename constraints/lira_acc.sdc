@@ -26,14 +26,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
+# test_mode is static, so every mode holds it constant. scan_en selects the scan inputs and
+# enables every clock gate in test; the tester changes it between the last shift edge and the
+# capture edge, so the shift mode leaves it free and sign-off times it there at 40 ns. A pin
+# held constant in a mode has no budget in that mode.
 switch $mode {
   func {
     # Functional mode holds scan, reset bypass and memory BIST off
     set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
   }
   shift {
-    # Scan shift selects the scan inputs and bypasses the reset synchronizers
-    set_case_analysis 1 [get_ports {test_mode scan_en}]
+    # Scan shift bypasses the reset synchronizers; scan_en and mbist_en are timed at 40 ns
+    set_case_analysis 1 [get_ports test_mode]
   }
   bist {
     # Memory BIST runs March C- at speed with scan and the reset bypass off
@@ -101,6 +105,8 @@ set_output_delay {*}$reg -min 0.0 $reg_outputs
 
 # test ports, north
 # Scan bit 20 is the chain of the reg_clk registers; bits 0 to 19 shift with core_clk.
+# The budgets stand where a pin is free: test_mode nowhere, scan_en and mbist_en in shift
+# only, the scan data and BIST result pins in every mode.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 20} {incr bit} {
@@ -145,10 +151,11 @@ set_max_delay 6.45 -ignore_clock_latency -from $core_registers -to [get_clocks r
 set_false_path -hold -from $core_registers -to [get_clocks reg_clk]
 
 # TEST CONTROLS IN LAYOUT
-# Layout leaves scan_en and test_mode free at the functional period. Both change only when
-# the tester changes modes, and sign-off holds them constant in every mode, so they get six
-# core_clk periods of setup with hold kept at the launch edge. Scan data inputs and outputs
-# keep one period, since the scan flops' data checks stand in every mode.
+# Layout leaves scan_en and test_mode free at the functional period. Both change only around
+# shift, which runs at 40 ns, so they get six core_clk periods of setup with hold kept at the
+# launch edge. Sign-off holds test_mode constant in every mode and times scan_en in the shift
+# mode at 40 ns. Scan data inputs and outputs keep one period, since the scan flops' data
+# checks stand in every mode.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 5 -end -from [get_ports {scan_en test_mode}]

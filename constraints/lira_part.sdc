@@ -23,14 +23,18 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
+# test_mode is static, so every mode holds it constant. scan_en selects the scan inputs and
+# enables every clock gate in test; the tester changes it between the last shift edge and the
+# capture edge, so the shift mode leaves it free and sign-off times it there at 40 ns. A pin
+# held constant in a mode has no budget in that mode.
 switch $mode {
   func {
     # Functional mode holds scan, reset bypass and memory BIST off
     set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
   }
   shift {
-    # Scan shift selects the scan inputs
-    set_case_analysis 1 [get_ports {test_mode scan_en}]
+    # Scan shift turns the reset bypass on; scan_en and mbist_en are timed at 40 ns
+    set_case_analysis 1 [get_ports test_mode]
   }
   bist {
     # Memory BIST runs March C- at speed with scan and the reset bypass off
@@ -87,7 +91,8 @@ if {$mode eq "shift"} {
 # SCAN ENABLE IN LAYOUT
 # Layout leaves scan_en free at the functional period, so that shift paths get hold repair.
 # scan_en changes only around shift, which runs at 40 ns, so it gets six core_clk periods of
-# setup with hold kept at the launch edge. Sign-off times it at 40 ns in the shift mode.
+# setup with hold kept at the launch edge. Sign-off times it at 40 ns in the shift mode and
+# holds it at 0 in func and bist.
 # Scan inputs and outputs keep one period. A scan input meets a scan flop's SCD pin, whose
 # setup check sign-off makes in every mode, and the last flop of a chain is functional.
 if {$mode eq "flow"} {

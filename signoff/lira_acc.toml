@@ -75,14 +75,14 @@ reason = "read data held in core_clk until the request falls, loaded in reg_clk 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
+modes = ["func", "bist"]
+reason = "both resets assert asynchronously and are released through two-flop reset synchronizers, which test_mode = 0 keeps in the path in func and bist"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "bist"]
-reason = "test_mode may bypass the reset synchronizers, so the pins reach the registers directly while the tester holds them"
+modes = ["shift"]
+reason = "test_mode = 1 bypasses the reset synchronizers in shift, so the pins reach the registers directly while the tester holds them"
 
 # SCAN
 [[inserted]]
