@@ -512,8 +512,11 @@ register port.
 
 - Core reset alone (``core_rst_n`` low) stops acquisition, drops any drain in
   progress, clears the sums, the estimate and ``evt_out``, and holds
-  ``reg_ack`` low. An access whose handshake overlapped the reset is replayed
-  after it and lands once.
+  ``reg_ack`` low. An access whose handshake overlapped the reset before
+  ``reg_ack`` rose is replayed after it and lands once. An access acknowledged
+  before the reset asserts is done, and the reset clears it with the
+  registers; it is carried out again only if ``reg_req`` is still high when the
+  port restarts, about six ``reg_clk`` cycles after ``core_rst_n`` rises.
 - Register reset alone (``reg_rst_n`` low) clears the register port's
   handshake. Acquisition, the drain and every core register run on.
 
@@ -563,7 +566,8 @@ The memory BIST runs March C- on all 28 SRAMs in parallel at ``core_clk``
 speed:
 
 #. Hold ``test_mode`` and ``scan_en`` low, run ``core_clk`` at up to 155 MHz,
-   and raise ``mbist_en``.
+   and raise ``mbist_en``, no earlier than the third rising edge of
+   ``core_clk`` after ``core_rst_n`` rises.
 #. Wait for ``mbist_done``. March C- takes ten operations a word, 2,560
    cycles on the 256-word SRAMs, and ``mbist_done`` rises at the 2,569th
    rising edge of ``core_clk`` counted from the first at which ``mbist_en`` is

@@ -37,7 +37,7 @@ Ports
      - in
      - 1
      -
-     - Register port clock, 20 MHz, asynchronous to ``core_clk``
+     - Register port clock, 20 MHz at most, asynchronous to ``core_clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -172,11 +172,12 @@ the spectrum.
 The spectrum closes at the push that brings ``PUSHES`` to the spectrum's push
 count, or at a ``CTRL.drain_now`` write. Once the last window has been added
 and the init sweep is over, the spectrum drains as 4,096 beats in bin order,
-and each word is cleared behind its read. Closing ends with the transfer of
-the last beat, and a new spectrum begins with ``PUSHES`` at zero. The push count
-of a spectrum is taken from ``PUSH_COUNT`` at its first accepted push, once per
-spectrum. A later write of ``PUSH_COUNT`` waits for the next spectrum, even when
-``PUSHES`` has wrapped to zero.
+and each word is cleared behind its read. ``STATUS.busy`` falls 702 cycles
+after its push, and the drain's first beat is valid 11 cycles after that. Closing
+ends with the transfer of the last beat, and a new spectrum begins with
+``PUSHES`` at zero. The push count of a spectrum is taken from ``PUSH_COUNT`` at
+its first accepted push, once per spectrum. A later write of ``PUSH_COUNT``
+waits for the next spectrum, even when ``PUSHES`` has wrapped to zero.
 
 A push count of 0 never closes a spectrum, so only ``drain_now`` ends it.
 ``PUSHES`` counts modulo 2^16 and wraps from 65,535 to 0 without any other
@@ -184,7 +185,9 @@ effect, so after 65,537 accepted pushes it reads 1 and the spectrum is still
 open.
 
 A transient is measured when at least one lock-mass window is enabled. At the
-end of each measured transient ``CENTROID_i`` and ``FIT_STATUS`` are updated,
+end of each measured transient ``CENTROID_i`` and ``FIT_STATUS`` are updated
+one cycle after the estimate register is written (48 cycles after the word
+holding the last bin of the last enabled window was at the ``adc_`` pins),
 whether or not a fit follows. ``STATUS.draining`` is set from the start of the
 drain, also while ``sum_ready`` is low, and falls at the second rising edge of
 ``core_clk`` after the edge that transfers the last beat.
@@ -195,7 +198,8 @@ the sums. The memory BIST overwrites them.
 Push acceptance
 ~~~~~~~~~~~~~~~
 
-A push is judged in the cycle in which ``adc_push`` is high at the pins.
+A push is judged in the cycle in which ``adc_push`` is high at the pins. The
+first row that applies gives the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -397,17 +401,17 @@ they stand at that push.
      - ``INIT_OFFSET``
      - RW staged
      - 0
-     - [23:0] initial offset, signed, 2^-16 bin
+     - [23:0] initial offset, signed, 2^-16 bin, clamped to +/-48 samples when loaded, not counted in ``CLAMPED``
    * - 0x014
      - ``INIT_SCALE``
      - RW staged
      - 0
-     - [15:0] initial scale deviation, signed, 2^-24
+     - [15:0] initial scale deviation, signed, 2^-24, clamped to +/-2^-11 when loaded, not counted in ``CLAMPED``
    * - 0x015
      - ``COMMIT``
      - W, RO
      - 0
-     - Write: [0] commit the staged set, [1] load the initial estimate with it. Read: [0] a commit is pending, [1] its load bit
+     - Write: [0] commit the staged set, [1] load the initial estimate with it. A write with [0] clear has no effect. Read: [0] a commit is pending, [1] its load bit, 0 when no commit is pending
    * - 0x018 + 2i
      - ``WINDOW_i``
      - RW staged
@@ -432,17 +436,17 @@ they stand at that push.
      - ``FIT_STATUS``
      - RO
      - 0
-     - [3:0] bit ``i`` set when peak ``i`` was valid in the last measured transient. [5:4] kind of the last fit (0 none, 1 offset, 2 scale and offset). [8] the last fit was clamped
+     - [3:0] bit ``i`` set when peak ``i`` was valid in the last measured transient. [5:4] kind of the last fit (0 none, 1 offset, 2 scale and offset). [8] the last fit was clamped, 0 when the last measured transient gave no fit
    * - 0x024 + i
      - ``CENTROID_i``
      - RO
      - 0
-     - [19:0] measured centroid of window ``i`` in the last measured transient, 2^-10 bin, 0 when the window sum was 0
+     - [19:0] measured centroid of window ``i`` in the last measured transient, 2^-10 bin, 0 when the window is disabled or its sum was 0
    * - 0x800 to 0xBFF
      - ``COEF``
      - RW, idle only
      - none
-     - Address [9:8] partition read from (writes go to all four), [7:2] phase, [1:0] tap pair. Data [15:0] tap ``2*pair``, [31:16] tap ``2*pair+1``, signed, 14 fraction bits
+     - Address [9:8] partition read from (writes go to all four), [7:2] phase, [1:0] tap pair. Data [15:0] tap ``2*pair``, [31:16] tap ``2*pair+1``, signed, 14 fraction bits. Tap 7 (bits 31:16 of pair 3) is stored and read back, and the filter does not use it
 
 Requests that meet
 ------------------
@@ -496,9 +500,13 @@ Core reset alone (``core_rst_n`` low):
 - After release the init sweep runs, and ``STATUS.ready`` rises within 300
   cycles.
 - The register port withholds ``reg_ack`` during the reset. An access whose
-  handshake overlapped the reset is replayed and lands once, after the reset.
-  An access started in the first cycle after the reset ends is carried out
-  normally.
+  handshake overlapped the reset before ``reg_ack`` rose is replayed and lands
+  once, after the reset. An access acknowledged before the reset asserts is
+  done, and the reset clears it with the registers. It is carried out again
+  after the reset only if ``reg_req`` is still high when the port restarts,
+  about six ``reg_clk`` cycles after ``core_rst_n`` rises, and ``reg_ack``
+  then rises again if ``reg_req`` stays high. An access started in the first
+  cycle after the reset ends is carried out normally.
 
 Register reset alone (``reg_rst_n`` low):
 
@@ -519,11 +527,12 @@ SRAM of ``N`` words takes ``10N`` cycles. The four delay SRAMs run in step as
 one 128-bit memory. Every read is compared three edges after its issue, after
 the SRAM's capture flop.
 
-Edges are counted from edge 1, the first rising edge of ``core_clk`` at which
-``mbist_en`` is high. An output rises at edge ``n`` when it is low before that
-edge and high after it. The run ends on the 256-word sum SRAMs, whose engines
-start at edge 4 behind the top's test register and the partition's input
-register. Their last compare is at edge 2,566, and the partition's result
+Raise ``mbist_en`` no earlier than the third rising edge of ``core_clk`` after
+``core_rst_n`` rises. Edges are counted from edge 1, the first rising edge of
+``core_clk`` at which ``mbist_en`` is high. An output rises at edge ``n`` when
+it is low before that edge and high after it. The run ends on the 256-word
+sum SRAMs, whose engines start at edge 4 behind the top's test register and
+the partition's input register. Their last compare is at edge 2,566, and the partition's result
 register and the top's input and result registers follow. ``mbist_fail`` of a
 partition is registered together with its ``mbist_done``, so a fault in a
 partition's SRAM shows only at the end. The delay SRAMs' engine starts at edge

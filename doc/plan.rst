@@ -58,7 +58,7 @@ Top units, in data-flow order:
      - BIST of the delay SRAMs, reset synchronizers, scan and test control
 
 Partition units: ``part_in`` (input registers), ``coef_store`` (two 1P 64x64
-SRAMs, one coefficient set read each cycle of a window), ``filter`` (32
+SRAMs, one coefficient set read each cycle of a window), ``filter`` (28
 multipliers and four adder trees), ``accum`` (four 1P 256x64 SRAMs, read,
 add and write back), ``drain_port`` (drain reads with clear behind) and
 ``mbist``.
@@ -167,8 +167,8 @@ Filter
 
 For local lane ``j`` of partition ``p`` in window cycle ``c``:
 
-- ``acc = sum over k of h[phase][k] * x[16c + 4p + j + shift - 3 + k]``, for
-  ``k`` from 0 to 7
+- ``acc = sum over k of h[phase][k] * x[16c + 4p + j + shift - 2 + k]``, for
+  ``k`` from 0 to TAPS - 1 (6)
 - ``y = saturate((acc + 512) >>> 10)`` to the 14-bit range
 - the sum of bin ``16c + 4p + j`` gains ``y``
 
@@ -322,7 +322,7 @@ Clocks, resets and test
      - 6.45 ns
      - Everything but the register port side of the bridge
    * - ``reg_clk``
-     - 50 ns
+     - 50 ns or longer (20 MHz at most)
      - Register port side of ``reg_bridge``, asynchronous to ``core_clk``
    * - Scan shift
      - 40 ns
