@@ -460,7 +460,11 @@ Port budgets
 
 The budgets are the share of the period that the chip may take outside the
 block, as input or output delay against the mean arrival. Minimum delays are 0
-ns. In ``shift`` every port takes 40% of the 40 ns shift period.
+ns. In ``shift`` every port takes 40% of the 40 ns shift period. A pin that
+sign-off holds constant in a mode has no budget there: ``test_mode`` is static
+and held in every mode, and ``scan_en`` and ``mbist_en`` are held in ``func``
+and ``bist`` and timed in ``shift``, where the tester changes ``scan_en``
+between the last shift edge and the capture edge.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +490,15 @@ ns. In ``shift`` every port takes 40% of the 40 ns shift period.
      - reg_clk
      - 20 in and out
      - 16 in and out
-   * - ``test_mode``, ``scan_en``, ``mbist_*``, ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``test_mode``
+     - static
+     - held constant
+     - held constant
+   * - ``scan_en``, ``mbist_en``
+     - core_clk
+     - held constant
+     - 16 in
+   * - ``mbist_done``, ``mbist_fail``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - core_clk
      - 2.58 in and out
      - 16 in and out

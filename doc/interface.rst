@@ -121,8 +121,8 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - static
-     - Scan shift enable, also the test enable of every clock gate
+     - core_clk
+     - Scan shift enable, also the test enable of every clock gate. The tester changes it between the last shift edge and the capture edge, within 40% of the 40 ns shift period
    * - ``scan_in``
      - in
      - 21

@@ -384,7 +384,7 @@ Modes:
    * - ``func``
      - ``test_mode = scan_en = mbist_en = 0``
    * - ``shift``
-     - ``test_mode = scan_en = 1``
+     - ``test_mode = 1``; ``scan_en`` is timed at the 40 ns shift period
    * - ``bist``
      - ``mbist_en = 1``, ``test_mode = scan_en = 0``
 
