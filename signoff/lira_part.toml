@@ -52,6 +52,15 @@ model = ["tb/sram/lira_sram_fault.sv", "tb/sram/lira_sram_fault_port.sv",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
          "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# CROSSINGS
+# In func and bist core_rst_n comes from the top's release register beside the pin and is timed
+# as a core_clk input. In shift the constraints leave it asynchronous.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode = 1 passes the top's core_rst_n pin through both levels' reset bypasses to the reset pins in shift, while the tester holds it; the top bounds the path at one core_clk period"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
