@@ -614,6 +614,30 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,139,147
+   * - `test_mode_signoff`_, ``lira_part``, scan_en timed in shift (a019d93)
+     - sign-off
+     - 0.218
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 1,014,302
+   * - `test_mode_signoff`_, ``lira_acc``, bist resets verified (a019d93)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
+   * - `test_mode_signoff`_, ``lira_acc``, metal ECO (a019d93)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -646,3 +670,4 @@ own on sign-off's netlist and parasitics.
 .. _eco_fill_check: eco_fill_check.rst
 .. _eco_metal: eco_metal.rst
 .. _release_1_5: release_1_5.rst
+.. _test_mode_signoff: test_mode_signoff.rst

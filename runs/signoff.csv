@@ -14,7 +14,7 @@ lira_acc,period_ns,6.45
 lira_acc,power_mw,581.416
 lira_acc,setup_slack_ns,0.26956
 lira_acc,synth_cells,33191
-lira_acc,timed_endpoints,48373
+lira_acc,timed_endpoints,55069
 lira_acc,wire_length_um,3.40887e+06
 lira_acc-eco,bench_drain_cycles,4096
 lira_acc-eco,bench_power_from_ns,137217
@@ -31,7 +31,7 @@ lira_acc-eco,period_ns,6.45
 lira_acc-eco,power_mw,581.417
 lira_acc-eco,setup_slack_ns,0.269561
 lira_acc-eco,synth_cells,33225
-lira_acc-eco,timed_endpoints,48382
+lira_acc-eco,timed_endpoints,55079
 lira_acc-eco,wire_length_um,3.40992e+06
 lira_part,bench_drain_cycles,4096
 lira_part,bench_power_from_ns,137217
@@ -48,7 +48,7 @@ lira_part,period_ns,6.45
 lira_part,power_mw,113.35
 lira_part,setup_slack_ns,0.217919
 lira_part,synth_cells,26984
-lira_part,timed_endpoints,21319
+lira_part,timed_endpoints,24234
 lira_part,wire_length_um,2.51429e+06
 lira_part-eco,bench_drain_cycles,4096
 lira_part-eco,bench_power_from_ns,137217
