@@ -610,23 +610,29 @@ is timed on one side only. The reset pins are judged like any other port.
      - Setup, model minus flat (ns)
      - Hold, model minus flat (ns)
    * - ``adc_*``, ``evt_*``, ``sum_*``, ``mbist_*``
-     - -0.006 to +0.003
-     - -0.105 to 0
+     - -0.011 to +0.007
+     - -0.116 to 0
    * - ``reg_*``
-     - -0.016 to +0.012
-     - -0.134 to +0.014
+     - -0.017 to +0.013
+     - -0.133 to +0.014
    * - ``scan_in``, ``scan_out``
-     - -0.092 to +0.010
-     - -0.113 to +0.014
+     - -0.080 to +0.010
+     - -0.115 to +0.013
+   * - ``scan_en``, timed in ``shift`` only
+     - -0.152 to 0
+     - -0.084 to 0
+   * - ``test_mode``, held in every mode
+     - not timed
+     - not timed
    * - ``core_rst_n``, ``reg_rst_n``
-     - -0.008 to 0
+     - -0.026 to 0
      - not timed
 
-These are the release run's figures, the largest difference of each group over
-every mode at the three corners. The most optimistic is +0.014 ns (hold of
-``scan_out[20]`` in ``shift``, slow corner) and the most pessimistic
--0.134 ns (hold of ``reg_addr[8]``, slow corner), against limits of 0.02 ns
-and 0.5 ns.
+These are the figures of ``make eco-handoff`` in the run of commit a019d93,
+the largest difference of each group over every mode at the three corners.
+The most optimistic is +0.014 ns (hold of ``reg_rdata[9]`` in ``func``, slow
+corner) and the most pessimistic -0.152 ns (setup of ``scan_en`` in
+``shift``, slow corner), against limits of 0.02 ns and 0.5 ns.
 
 A positive difference means the model reads more slack than flat timing. Both
 runs are timed in OpenSTA, while the models are written by the layout flow's

@@ -7,10 +7,11 @@ Release 1.5
 Release 1.5 of Lira-ACC is release 1.4's base masks with changed metal. It
 adds the sticky flag ``ERROR.push_dropped`` and reads ``ID`` as 0x4C524132
 (the Lira-ACC interface, registers), made as a metal-only ECO of release
-1.4's routed top from the spare cells already placed there. The partition,
-its views and its sign-off are release 1.4's. Its figures come from one
-clean run, whose record is "Release 1.5 run" among the run records. The
-partition and release 1.4's top still give SIGNOFF PASS, the ECO's top gives
+1.4's routed top from the spare cells already placed there. The partition
+and its views are release 1.4's. Its figures come from one clean run at
+commit a019d93, whose record is "Sign-off of the test modes' constraints"
+among the run records; the first release run is "Release 1.5 run". The
+partition and release 1.4's top give SIGNOFF PASS, the ECO's top gives
 SIGNOFF PASS on 31 checks, the kit's extra DRC rules pass on the ECO's GDS,
 and nothing stands in ``signoff/pending``.
 
@@ -34,6 +35,11 @@ What changed since release 1.4
   1.4 (the integration notes list them). No base layer differs.
 - ``make signoff`` ends with ``make eco-signoff``, and the ECO's stage,
   routing check, function check and scan shift run in CI.
+- Sign-off verifies the ``bist`` mode's reset crossings under the reset
+  scheme at the top and in the ECO's configuration, and times ``scan_en`` in
+  the ``shift`` mode at both levels against its 16 ns budget. ``shift`` alone
+  keeps its reset bypass under scheme ``other``, now at the partition too.
+  The constraints' flow mode is unchanged, and so are the layouts.
 - The power rise of release 1.4 was split by group (record "Power of
   releases 1.3 and 1.4 by group"): it is the partition's clock trees below
   the clock gates, built with skew on purpose, not the spare cells.
@@ -41,8 +47,9 @@ What changed since release 1.4
 Targets and results of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The README gives them, from the release 1.5 run, and that run's record
-compares them with release 1.4.
+The README gives them, from the run of commit a019d93. The release 1.5 run's
+record compares them with release 1.4: every figure it lists is unchanged
+but the count of timed endpoints, which ``scan_en`` raised.
 
 Open items of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,12 +23,15 @@ again. The partition and its views are release 1.4's. The change is a patch
 in `eco/` that make applies to a copy of the sources, which stay release
 1.4's (the plan, "Metal ECO of release 1.5"; the interface's registers).
 
-Its figures come from one clean run, recorded in
-[runs/release_1_5.rst](runs/release_1_5.rst): `make signoff` on a clean clone
-of commit b2f2b44, then, at commit d56e78d, `make eco-signoff`,
-`make eco-extra-drc` and `make eco-handoff`. The partition, release 1.4's top
-and the ECO's top give SIGNOFF PASS, the kit's extra DRC rules pass on the
-ECO's GDS, and `signoff/pending` is empty. Release 1.5 is signed off.
+Sign-off verifies the `bist` mode's reset crossings as synchronized resets
+and times `scan_en` in the `shift` mode at both levels. Its figures come from
+one clean run at commit a019d93, recorded in
+[runs/test_mode_signoff.rst](runs/test_mode_signoff.rst): `make signoff` on a
+clean clone, which rebuilds both levels and the ECO and signs off all three,
+then `make eco-handoff` and `make eco-extra-drc`. The partition, release 1.4's
+top and the ECO's top give SIGNOFF PASS, the kit's extra DRC rules pass on the
+ECO's GDS, and `signoff/pending` is empty. Release 1.5 is signed off. Its
+first release run is [runs/release_1_5.rst](runs/release_1_5.rst).
 
 Releases 1.2 to 1.4 and what changed in each are in
 [doc/release.rst](doc/release.rst). The chip owner's notes for the hard block,
@@ -37,8 +40,8 @@ with the mask layers that release 1.5 changes, are
 
 ## Targets and results
 
-From the release 1.5 run. The top's figures are the ECO's, and the
-partition's are release 1.4's, which the run rebuilt with the same results.
+From the run of commit a019d93. The top's figures are the ECO's, and the
+partition's are release 1.4's layout, which the run rebuilt.
 The sign-off summaries are in [runs/](runs/README.rst).
 
 | Target | Limit | `lira_part` | `lira_acc` (1.5) | Source |
@@ -49,12 +52,13 @@ The sign-off summaries are in [runs/](runs/README.rst).
 | Setup at the slow corner, every mode | >= 0 ns | +0.218 ns | +0.270 ns, SRAM read | sign-off |
 | Recovery at the slow corner | >= 0 ns | +0.967 ns (shift) | +1.232 ns (shift) | sign-off |
 | Hold at the fast corner, every mode | >= 0 ns | +0.097 ns | +0.106 ns | sign-off |
+| `scan_en` in the `shift` mode (40 ns) | >= 0 ns | +12.423 ns setup, +0.490 ns hold | +17.055 ns setup, +0.622 ns hold | sign-off |
 | Paths through the ECO's nets, sign-off's wire scaling | >= 0 ns | | +1.997 ns setup, +0.236 ns hold | `make eco-timing` |
 | Static IR drop at the workload | 0.48% / 1.12% | 0.110% VDD, 0.120% VSS | 0.611% VDD, 0.846% VSS | sign-off |
 | Current density at 1.25 times the workload | 0.42 of the LEF DC limit | 0.561 of it at most (Metal1) | 0.628 (Metal1), 0.512 (TopMetal2) | `make check-em` |
 | Insertion delay and skew, flat | 5.1 ns, 0.8 ns | | 3.400 ns, 0.626 ns, slow corner | `make check-flat` |
 | SRAM clock to capture flops (plan) | 0.1 ns | | 0.039 ns slow, 0.020 ns fast | `make check-flat` |
-| Timing models against flat timing | 0.02 ns optimistic | | +0.014 ns optimistic at most (hold of `reg_rdata[9]`), -0.133 ns pessimistic at most | `make eco-handoff` |
+| Timing models against flat timing | 0.02 ns optimistic | | +0.014 ns optimistic at most (hold of `reg_rdata[9]`), -0.152 ns pessimistic at most (setup of `scan_en` in `shift`) | `make eco-handoff` |
 | Abstract against GDS, and against release 1.4 | no miss, unchanged | | 0 misses, 586 of 586 pins; the LEF equals release 1.4's | `make eco-handoff` |
 | Cycles per push and per drain | 512, 4,096 | 512, 4,096 | | bench run `workload` |
 | Power at the workload, typical corner | | 113.3 mW | 581.4 mW | sign-off |
@@ -70,6 +74,12 @@ The sign-off summaries are in [runs/](runs/README.rst).
 ## Closed and open
 
 Closed in release 1.5, each with its figure above:
+
+- Sign-off verifies the `bist` mode's reset crossings under the reset scheme
+  and times `scan_en` in the `shift` mode at both levels; only `shift` keeps
+  its reset bypass under scheme `other`, at the partition too.
+- The interface and the plan state the filter's seven taps and the register,
+  reset and BIST rules that they had left open.
 
 - The dropped-push flag and the new `ID` as a patch, with a bench sweep of a
   dropped push across the clearing write, each reset alone, the first access
