@@ -13,7 +13,7 @@ ECO_TOP_MADE = $(ECO_TOP_OUTPUTS:%=$(ECO_TOP)/%) $(ECO_TOP)/final.gds
 .PHONY: eco-signoff eco-extra-drc eco-layers eco-handoff eco-negative eco-images
 
 # LAYOUT
-$(ECO_TOP_OUTPUTS:%=$(ECO_TOP)/%) &: $(call sums,$(LAYOUT_SCRIPTS) flow/eco_spares.tcl flow/stream.py \
+$(ECO_TOP_OUTPUTS:%=$(ECO_TOP)/%) &: $(call sums,$(LAYOUT_SCRIPTS) flow/eco_spares.tcl flow/eco_supply.tcl flow/stream.py \
 		flow/lira_acc.tcl $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/scan_chains.txt $(TOP_SDC) $(TOP_VIEWS) $(PART_GDS))
 	mkdir -p $(ECO_TOP)
 	$(ECO_TOP_SETTINGS) START_DB=$(TOP_LAYOUT)/final.odb START_CHAINS=$(TOP_LAYOUT)/scan_chains.txt \

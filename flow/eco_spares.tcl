@@ -1,8 +1,9 @@
 source flow/common.tcl
 
 # START
-# Release 1.4's finished top. The ECO changes only connections: every cell keeps its master,
-# place and name, and only the nets that it touches are routed again.
+# Release 1.4's finished top. The ECO changes connections and bridges slots of the supply's
+# TopMetal2: every cell keeps its master, place and name, and only the nets that it touches
+# are routed again.
 read_db $::env(START_DB)
 read_timing_views
 read_sdc $::env(SDC)
@@ -464,6 +465,9 @@ if {[llength [paths_to [pin_net $read_id Q] $answer_0 D]] > 0} {
   error "the ID select still reaches bit 0"
 }
 puts "eco: ID bit 0 tied at [$tie_inst getName]/$tie_pin to [$tie_net getName]"
+
+# SUPPLY SLOTS
+source flow/eco_supply.tcl
 
 # ROUTING
 # The touched nets lose their wires and are routed again. Every other wire, the fill cells and
