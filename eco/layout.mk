@@ -129,7 +129,8 @@ eco-handoff: $(ECO_TOP_MADE) build/handoff/lef/lira_acc.lef
 
 # NEGATIVE RUNS
 # Each own check of the ECO on an input broken on purpose. A run passes only when the check
-# exits non-zero and prints the lines that the break must cause.
+# exits non-zero and prints the lines that the break must cause. The own deck of sign-off's
+# drc runs on release 1.4's top, whose supply stripes it must find at 14 slots.
 ECO_NEGATIVE = build/eco/negative
 # $(call eco_expect,NAME,LOG,PATTERN)
 eco_expect = if [ $$status -ne 0 ] && grep -q $(3) $(2); then echo "negative $(1): PASS ($$(grep -m 1 $(3) $(2)))"; \
@@ -151,6 +152,12 @@ eco-negative: $(ECO_TOP_MADE) $(ECO_SYNTH)/lira_acc/lira_acc.v
 	status=0; klayout -zz -r scripts/gds_layers.py -rd old=$(TOP_LAYOUT)/final.gds -rd new=$(ECO_TOP)/final.gds \
 	  -rd fixed="$(ECO_BASE_LAYERS) Metal2.drawing" -rd threads=$(PNR_THREADS) > $(ECO_NEGATIVE)/layers.log 2>&1 || status=$$?; \
 	$(call eco_expect,eco-layers,$(ECO_NEGATIVE)/layers.log,'^gds layers FAIL: fixed layers differ: Metal2'); \
+	status=0; klayout -b -r scripts/topmetal2_space.drc -rd input=$(abspath $(TOP_LAYOUT)/final.gds) \
+	  -rd top_cell=lira_acc -rd report=$(abspath $(ECO_NEGATIVE))/topmetal2_space.lyrdb > $(ECO_NEGATIVE)/topmetal2_space.log 2>&1 || status=$$?; \
+	markers=$$(grep -c "<category>'TM2.bR'</category>" $(ECO_NEGATIVE)/topmetal2_space.lyrdb || true); \
+	echo "topmetal2 space: $$markers markers of TM2.bR in release 1.4's top" >> $(ECO_NEGATIVE)/topmetal2_space.log; \
+	[ "$$markers" = 0 ] || status=1; \
+	$(call eco_expect,topmetal2-space,$(ECO_NEGATIVE)/topmetal2_space.log,'^topmetal2 space: 14 markers'); \
 	exit $$failed
 
 # PICTURE

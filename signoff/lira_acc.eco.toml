@@ -113,9 +113,12 @@ sources.VSS = [["TopMetal2", 550.0, 2479.87], ["TopMetal2", 1870.0, 2479.87], ["
                ["TopMetal2", 700.0, 11.14], ["TopMetal2", 2620.0, 11.14]]
 
 # DECKS
-# The kit's extra rules are left out, as at a release of a design over 10,000 cells
+# The kit's extra rules are left out, as at a release of a design over 10,000 cells. The own
+# deck judges the kit's rule TM2.bR within one shape too, across the slots of the supply's
+# TopMetal2 stripes, which the kit's deck does not.
 [decks]
 extra_rules = false
+own = ["scripts/topmetal2_space.drc"]
 
 # FROZEN
 # The ECO changes connections and metal only. Every cell of release 1.4, fill and decap cells

@@ -107,6 +107,9 @@ sources.VSS = [["TopMetal2", 550.0, 2479.87], ["TopMetal2", 1870.0, 2479.87], ["
                ["TopMetal2", 700.0, 11.14], ["TopMetal2", 2620.0, 11.14]]
 
 # DECKS
-# The kit's extra rules are left out, as at a release of a design over 10,000 cells
+# The kit's extra rules are left out, as at a release of a design over 10,000 cells. The own
+# deck scripts/topmetal2_space.drc is not run here: release 1.4's supply stripes break the
+# kit's rule TM2.bR at 14 slots, a known miss of release 1.4 that release 1.5's metal mends,
+# and release 1.5's configuration runs it.
 [decks]
 extra_rules = false
