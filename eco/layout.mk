@@ -168,4 +168,11 @@ doc/images/lira_acc_1_5_eco.png: $(call sums,flow/eco_image.tcl flow/common.tcl 
 		openroad -no_init -no_splash -exit flow/eco_image.tcl > build/eco/image/image.log 2>&1 || \
 		{ tail -n 20 build/eco/image/image.log; exit 1; }
 
-eco-images: doc/images/lira_acc_1_5_eco.png
+# The supply bridges beside the north VSS tap at x = 550 um and the bus slots at x = 846 um
+doc/images/lira_acc_1_5_supply.png: $(call sums,scripts/eco_supply_image.py $(ECO_TOP)/final.gds $(TOP_LAYOUT)/final.gds)
+	mkdir -p $(@D) build/eco/image
+	klayout -zz -r scripts/eco_supply_image.py -rd old=$(TOP_LAYOUT)/final.gds -rd new=$(ECO_TOP)/final.gds \
+		-rd box="500 2340 900 2491.02" -rd image=$@ -rd width=1000 > build/eco/image/supply.log 2>&1 || \
+		{ tail -n 20 build/eco/image/supply.log; exit 1; }
+
+eco-images: doc/images/lira_acc_1_5_eco.png doc/images/lira_acc_1_5_supply.png
