@@ -1,18 +1,9 @@
-# SUPPLY SLOTS OF THE METAL ECO
-# Sourced by flow/eco_spares.tcl ahead of routing, on release 1.4's routed top.
-#
-# The kit's rule TM2.bR (the layout rules, table 5.25) asks for 5.0 um between TopMetal2 lines
-# where one of them is wider than 5.0 um and they run side by side for more than 50.0 um.
-# Release 1.4 draws its margin buses and the stubs of its supply taps as stripes 3 um apart,
-# so that no shape needs a slit. The straps that run onto a bus cross its slots, but the slots
-# of each tap's stub are crossed by nothing, and two slots of the north bus have a strap
-# missing beside the partitions' edges. Release 1.4 breaks the rule at those 14 places.
-#
-# Each slot between two TopMetal2 shapes of one supply net that breaks the rule is bridged on
-# that net's TopMetal2, at the straps' width and 1 um into the shapes on both sides, so that
-# no uncrossed run is longer than slot_run. Bridges are 8 um wide across a 3 um slot, like the straps, so the shapes stay
-# narrower than the kit's 30 um limit for a shape without slits. A slot between shapes of two
-# nets can't be bridged, and stops the ECO.
+# SUPPLY SLOTS
+# The kit's rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider than 5.0 um over a run
+# of more than 50 um. Release 1.4's buses and tap stubs are stripes 3 um apart, and 14 of
+# their slots run further than that with no strap across. Each such slot between shapes of
+# one net is bridged on that net at the straps' width, 1 um into the stripes, so that no run
+# stays longer than slot_run. A slot between the two nets can't be bridged and stops the ECO.
 set slot_space 5.0                  ;# the rule's space, width and run, um
 set slot_width 5.0
 set slot_rule_run 50.0

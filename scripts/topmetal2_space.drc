@@ -1,10 +1,7 @@
-# TopMetal2 space beside wide lines, an own deck of sign-off's drc check
-#
-# The kit's rule TM2.bR (the layout rules, table 5.25): TopMetal2 lines that run side by side
-# for more than 50.0 um, one of them wider than 5.0 um, are 5.0 um apart at least. The kit's
-# deck judges it between separate shapes. This deck judges every space, within one shape too:
-# a slot between two stripes that a bridge joins elsewhere is a space beside a wide line.
-# Sign-off passes $input, $top_cell and $report. A marker is the space between the two edges.
+# TM2.bR WITHIN ONE SHAPE
+# The kit's deck gives no TM2.bR marker at a slot between two stripes that are joined
+# elsewhere. This deck judges every space of the merged layer and keeps those beside a part
+# wider than the rule's width.
 source($input, $top_cell)
 report("TopMetal2 space beside wide lines", $report)
 
