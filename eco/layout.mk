@@ -10,7 +10,7 @@ ECO_TOP_OUTPUTS = final.odb final.def final.v drawn.gds scan_chains.txt final.sp
 ECO_TOP_MADE = $(ECO_TOP_OUTPUTS:%=$(ECO_TOP)/%) $(ECO_TOP)/final.gds
 
 .PHONY: eco-layout eco-timing eco-verify eco-scan eco-four-state-netlist eco-route eco-release-checks
-.PHONY: eco-signoff eco-extra-drc eco-layers eco-handoff eco-negative eco-images
+.PHONY: eco-signoff eco-extra-drc eco-layers eco-handoff eco-negative eco-images eco-topmetal2-space
 
 # LAYOUT
 $(ECO_TOP_OUTPUTS:%=$(ECO_TOP)/%) &: $(call sums,$(LAYOUT_SCRIPTS) flow/eco_spares.tcl flow/eco_supply.tcl flow/stream.py \
@@ -102,6 +102,17 @@ eco-release-checks:
 # The kit's extra DRC rules on the ECO's GDS
 eco-extra-drc: $(ECO_TOP)/final.gds
 	$(SIGNOFF) signoff/lira_acc.eco_extra.toml --only drc --out build/signoff/lira_acc-eco-extra
+
+# TOPMETAL2 SPACE
+# Sign-off's own deck for TM2.bR on the ECO's GDS alone, for runs without sign-off such as CI
+ECO_TOPMETAL2 = build/eco/topmetal2
+
+eco-topmetal2-space: $(ECO_TOP)/final.gds
+	mkdir -p $(ECO_TOPMETAL2)
+	klayout -b -r scripts/topmetal2_space.drc -rd input=$(abspath $<) -rd top_cell=lira_acc \
+		-rd report=$(abspath $(ECO_TOPMETAL2))/markers.lyrdb > $(ECO_TOPMETAL2)/deck.log 2>&1
+	markers=$$(grep -c "<category>'TM2.bR'</category>" $(ECO_TOPMETAL2)/markers.lyrdb || true); \
+	echo "topmetal2 space: $$markers markers of TM2.bR in release 1.5's top"; [ "$$markers" = 0 ]
 
 # MASK LAYERS
 # The ECO's GDS against release 1.4's, layer by layer. The base layers must not differ.
