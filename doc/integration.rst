@@ -25,8 +25,13 @@ hand-off. For the chip owner:
   checks with ``cmp``, and so are its pins and outline.
 - Scan chain 18 (``scan_in[18]`` to ``scan_out[18]``) holds 1,651 flops, one
   more than in release 1.4. The other 20 chains keep their lengths.
-- Power, IR drop and current density are release 1.4's to the figures given
-  (581.4 mW, 0.611% VDD, 0.846% VSS, 0.628 of the derated limit at most).
+- Power is release 1.4's to the figure given (581.4 mW). The supply's
+  TopMetal2 gains 24 bridges across slots between stripes of one net, for the
+  kit's rule TM2.bR: between the stubs of each inner-net tap and in the north
+  VDD bus beside the partitions' edges. Static drop is 0.600% on VDD and
+  0.852% on VSS (release 1.4: 0.611% and 0.846%), and current density reaches
+  0.746 of the derated limit on TopMetal2 at the north VSS tap at
+  x = 3,190 um (release 1.4: 0.628, on Metal1).
 - The top's timing models differ from flat timing by +0.014 ns optimistic at
   most (hold of ``reg_rdata[9]``), and the abstract matches the GDS on 586 of
   586 pins.
@@ -77,9 +82,14 @@ GatPoly, Cont, NWell, pSD, nSD or the Activ fill.
      - 67/0, 67/22
      - 41.1, 178.0
      - (532.7, 1303.2) to (796.5, 1680.1)
+   * - TopMetal2
+     - 134/0
+     - 576.0
+     - (538.0, 54.5) to (3730.0, 2468.7)
 
 Metal1 gained seven shapes that lie inside existing Metal1, so its mask does
-not change (XOR 0). TopMetal1, TopMetal2 and their vias do not change.
+not change (XOR 0). TopMetal2 gains the 24 supply bridges. TopMetal1, TopVia1
+and TopVia2 do not change.
 
 The picture shows the 27 rerouted nets and every cell on them, over the
 area that they span (``make eco-images``).
@@ -87,6 +97,15 @@ area that they span (``make eco-images``).
 .. image:: images/lira_acc_1_5_eco.png
    :width: 300
    :alt: The metal ECO's rerouted nets and the cells on them
+
+The second picture shows TopMetal2 at the north edge from x = 500 to 900 um,
+with TopMetal1 hatched and the ECO's supply bridges in red: four across the
+stubs of the VSS tap at x = 550 um and one across each slot of the VDD bus
+at x = 846 um.
+
+.. image:: images/lira_acc_1_5_supply.png
+   :width: 600
+   :alt: TopMetal2 of the north VSS tap at x = 550 um and the north bus up to x = 900 um, with the ECO's bridges in red
 
 Spare cells of the top used by the ECO, and those left. Each island keeps its
 tie cells in place.
@@ -297,8 +316,11 @@ edge stripe. In each margin the net at the edge has its bus on TopMetal2 and
 the other net its bus on TopMetal1, both drawn as stripes of at most 28 um,
 because the kit asks for slits in wider top metal. The inner net's taps run
 to their bus on TopMetal2 through 70 um cuts in the outer bus, which is
-bridged on TopMetal1 under each cut. A chip grid that lands on the taps
-should keep to stripes of 30 um or less in the same way.
+bridged on TopMetal1 under each cut. From release 1.5 no slot between
+stripes of one net runs further than 50 um without a TopMetal2 crossing,
+since the kit's rule TM2.bR asks for 5.0 um beside a line wider than 5.0 um
+over a run of more than 50 um. A chip grid that lands on the taps should keep to
+stripes of 30 um or less in the same way, and to that rule.
 
 The currents below are those of sign-off's ir run of the top, at the power of
 the dense part of the workload (545.9 mW at the typical corner, 1.20 V), and at

@@ -754,6 +754,26 @@ cells only. None was found.
 Eight of the top's 490 spare cells are used and 47 of its 49 islands are left
 whole. The scan chain of bit 18 grows from 1,650 to 1,651 flops.
 
+The ECO also bridges slots of the supply's TopMetal2 (``flow/eco_supply.tcl``).
+The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one is
+wider than 5.0 um and they run side by side for more than 50 um, and release
+1.4's margin shapes are stripes 3 um apart. The outer net's straps cross the
+bus slots every 30 um, but each inner-net tap's stubs have two slots that
+nothing crosses over 112.6 um, and each slot of the north bus has a 52 um run
+beside each partition edge, where one strap of the 30 um pattern is
+absent. That is 14 runs in
+release 1.4. The stage finds every slot between TopMetal2 shapes of one
+supply net that breaks the rule and bridges it on that net's TopMetal2: 8 um
+bridges, the straps' width, reaching 1 um into the stripe on each side, so
+that no run stays longer than 40 um. A slot between the two nets would stop
+the stage, since no bridge can mend it. There is none. Release 1.4 gets 24
+bridges, 576 um2 of TopMetal2. The shapes stay narrower than the kit's 30 um
+limit for a shape without slits, as at each strap, and the densest 200 um
+window of TopMetal2 at the die's edge rises from 68.81% to 69.05%, under the
+technology LEF's 70%. Sign-off's drc judges the rule with an own deck,
+``scripts/topmetal2_space.drc``, since the kit's deck gives no marker at these
+slots, each of which lies inside one shape.
+
 Clock trunk
 -----------
 
@@ -819,7 +839,9 @@ the edge across the cut to its own bus, joined to each of the bus's stripes by
 a TopVia2 array. The two ends of each cut stripe are bridged on TopMetal1, with
 a bridge of the stripe's width that overlaps each end by 20 um with a TopVia2
 array there. Straps that would meet a cut or a stub end at the core's edge and
-reach their bus through the grid below.
+reach their bus through the grid below. In release 1.4 some of the 3 um slots
+between stripes run further than the kit's rule TM2.bR allows, and release
+1.5's metal ECO bridges them ("Metal ECO of release 1.5").
 
 .. list-table:: Margin buses and taps, one margin
    :header-rows: 1

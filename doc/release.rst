@@ -7,10 +7,12 @@ Release 1.5
 Release 1.5 of Lira-ACC is release 1.4's base masks with changed metal. It
 adds the sticky flag ``ERROR.push_dropped`` and reads ``ID`` as 0x4C524132
 (the Lira-ACC interface, registers), made as a metal-only ECO of release
-1.4's routed top from the spare cells already placed there. The partition
-and its views are release 1.4's. Its figures come from one clean run at
-commit a019d93, whose record is "Sign-off of the test modes' constraints"
-among the run records; the first release run is "Release 1.5 run". The
+1.4's routed top from the spare cells already placed there. The same ECO
+bridges the slots of the supply's TopMetal2 stripes that break the kit's
+rule TM2.bR in release 1.4. The partition and its views are release 1.4's.
+Its figures come from one clean run at commit dadef9b, whose record is
+"TopMetal2 slots of the supply" among the run records; the first release run
+is "Release 1.5 run". The
 partition and release 1.4's top give SIGNOFF PASS, the ECO's top gives
 SIGNOFF PASS on 31 checks, the kit's extra DRC rules pass on the ECO's GDS,
 and nothing stands in ``signoff/pending``.
@@ -30,9 +32,16 @@ What changed since release 1.4
   and stitches the new register into scan chain 18, which grows to 1,651
   flops (the plan, "Metal ECO of release 1.5"). No cell is added, removed,
   moved or resized, which sign-off's frozen check and goals hold.
+- ``flow/eco_supply.tcl`` bridges every slot between TopMetal2 shapes of one
+  supply net that breaks TM2.bR: 14 runs of 52.0 to 112.6 um in release 1.4,
+  crossed by 24 bridges of 8 um on the same nets (576 um2), so that no run is
+  left longer than 40 um. Sign-off's drc judges the rule within one shape
+  with the own deck ``scripts/topmetal2_space.drc`` in the ECO's
+  configuration, since the kit's deck finds none of these slots. The deck
+  finds the 14 in release 1.4's top, in the ECO's negative runs.
 - The release's metal fill is kept and made again only around the new
-  wires. Metal2 to Metal5, Via1 to Via4 and their fill differ from release
-  1.4 (the integration notes list them). No base layer differs.
+  wires. Metal2 to Metal5, Via1 to Via4, their fill and TopMetal2 differ
+  from release 1.4 (the integration notes list them). No base layer differs.
 - ``make signoff`` ends with ``make eco-signoff``, and the ECO's stage,
   routing check, function check and scan shift run in CI.
 - Sign-off verifies the ``bist`` mode's reset crossings under the reset
@@ -47,9 +56,13 @@ What changed since release 1.4
 Targets and results of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The README gives them, from the run of commit a019d93. The release 1.5 run's
+The README gives them, from the run of commit dadef9b. The release 1.5 run's
 record compares them with release 1.4: every figure it lists is unchanged
-but the count of timed endpoints, which ``scan_en`` raised.
+but the count of timed endpoints, which ``scan_en`` raised. The bridges moved
+the supply's figures, which the record "TopMetal2 slots of the supply"
+compares: static drop 0.600% on VDD and 0.852% on VSS (release 1.4: 0.611%
+and 0.846%), and current density on TopMetal2 0.746 of the limit at the north
+VSS tap at x = 3,190 um (release 1.4: 0.512).
 
 Open items of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,6 +73,10 @@ Open items of release 1.5
   of the layout.
 - The refill beside new wires keeps the release's grid and leaves some
   holes; sign-off's density rules passed on the result.
+- The bridges raise TopMetal2's signed current density at the north VSS taps
+  from 0.512 to 0.746 of the limit, with each tap fed at one point, its
+  middle, as sign-off's power sources give it. The cause was not traced in
+  the solver's network.
 - Release 1.4's open items stand.
 
 Release 1.4
@@ -111,6 +128,10 @@ Open items of release 1.4
 - The flow reads slow-corner setup up to 0.11 ns better than sign-off, from
   its nominal extraction. Its setup repair keeps 0.3 ns for that.
 - The partition's run with the extra rules does not check density.
+- ``lira_acc:drc:rule/TM2.bR``: the top breaks the kit's rule at 14 slots of
+  its supply's TopMetal2 stripes, 3 um wide over runs of 52.0 to 112.6 um.
+  The kit's deck, which sign-off runs, finds none of them, so the top's
+  SIGNOFF PASS does not cover this rule. Release 1.5's metal bridges them.
 - Release 1.2's weaknesses of the supply solver and the four-state run stand.
 
 Release 1.3

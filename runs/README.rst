@@ -638,6 +638,30 @@ own on sign-off's netlist and parasitics.
      - 
      - 0
      - 7,139,147
+   * - `topmetal2_slots`_, ``lira_part`` (dadef9b)
+     - sign-off
+     - 0.218
+     - 0
+     - 0.097
+     - 
+     - 0
+     - 1,014,302
+   * - `topmetal2_slots`_, ``lira_acc``, release 1.4's top (dadef9b)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
+   * - `topmetal2_slots`_, ``lira_acc``, metal ECO with supply bridges (dadef9b)
+     - sign-off
+     - 0.270
+     - 0
+     - 0.106
+     - 
+     - 0
+     - 7,139,147
 
 .. _first_synthesis: first_synthesis.rst
 .. _scan_placement: scan_placement.rst
@@ -671,3 +695,4 @@ own on sign-off's netlist and parasitics.
 .. _eco_metal: eco_metal.rst
 .. _release_1_5: release_1_5.rst
 .. _test_mode_signoff: test_mode_signoff.rst
+.. _topmetal2_slots: topmetal2_slots.rst

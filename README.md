@@ -19,18 +19,21 @@ Release 1.5 is release 1.4's base masks with changed metal. It adds the
 sticky flag `ERROR.push_dropped` and reads `ID` as 0x4C524132, made as a
 metal-only ECO of release 1.4's routed top from spare cells that were already
 placed: no cell is added, removed, moved or resized, and 27 nets are routed
-again. The partition and its views are release 1.4's. The change is a patch
+again. The same ECO bridges 14 slots of the supply's TopMetal2 stripes, where
+release 1.4 breaks the kit's rule TM2.bR, with 24 bridges on their own nets.
+The partition and its views are release 1.4's. The change is a patch
 in `eco/` that make applies to a copy of the sources, which stay release
 1.4's (the plan, "Metal ECO of release 1.5"; the interface's registers).
 
 Sign-off verifies the `bist` mode's reset crossings as synchronized resets
-and times `scan_en` in the `shift` mode at both levels. Its figures come from
-one clean run at commit a019d93, recorded in
-[runs/test_mode_signoff.rst](runs/test_mode_signoff.rst): `make signoff` on a
+and times `scan_en` in the `shift` mode at both levels, and it judges TM2.bR
+within one shape with an own deck on release 1.5's top. Its figures come from
+one clean run at commit dadef9b, recorded in
+[runs/topmetal2_slots.rst](runs/topmetal2_slots.rst): `make signoff` on a
 clean clone, which rebuilds both levels and the ECO and signs off all three,
-then `make eco-handoff` and `make eco-extra-drc`. The partition, release 1.4's
-top and the ECO's top give SIGNOFF PASS, the kit's extra DRC rules pass on the
-ECO's GDS, and `signoff/pending` is empty. Release 1.5 is signed off. Its
+then `make eco-handoff` beside the command of `make eco-extra-drc`. The
+partition, release 1.4's top and the ECO's top give SIGNOFF PASS, the kit's
+extra DRC rules pass on the ECO's GDS, and `signoff/pending` is empty. Release 1.5 is signed off. Its
 first release run is [runs/release_1_5.rst](runs/release_1_5.rst).
 
 Releases 1.2 to 1.4 and what changed in each are in
@@ -40,22 +43,22 @@ with the mask layers that release 1.5 changes, are
 
 ## Targets and results
 
-From the run of commit a019d93. The top's figures are the ECO's, and the
+From the run of commit dadef9b. The top's figures are the ECO's, and the
 partition's are release 1.4's layout, which the run rebuilt.
 The sign-off summaries are in [runs/](runs/README.rst).
 
 | Target | Limit | `lira_part` | `lira_acc` (1.5) | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | sign-off |
-| Cells added, removed, moved or resized by the ECO | 0 | | 0, 27 nets rerouted | sign-off frozen check |
+| Cells added, removed, moved or resized by the ECO | 0 | | 0, with 27 nets rerouted and VDD and VSS bridged (29 nets) | sign-off frozen check |
 | Base layers against release 1.4 | unchanged | | unchanged | sign-off, `make eco-layers` |
 | Setup at the slow corner, every mode | >= 0 ns | +0.218 ns | +0.270 ns, SRAM read | sign-off |
 | Recovery at the slow corner | >= 0 ns | +0.967 ns (shift) | +1.232 ns (shift) | sign-off |
 | Hold at the fast corner, every mode | >= 0 ns | +0.097 ns | +0.106 ns | sign-off |
 | `scan_en` in the `shift` mode (40 ns) | >= 0 ns | +12.423 ns setup, +0.490 ns hold | +17.055 ns setup, +0.622 ns hold | sign-off |
 | Paths through the ECO's nets, sign-off's wire scaling | >= 0 ns | | +1.997 ns setup, +0.236 ns hold | `make eco-timing` |
-| Static IR drop at the workload | 0.48% / 1.12% | 0.110% VDD, 0.120% VSS | 0.611% VDD, 0.846% VSS | sign-off |
-| Current density at 1.25 times the workload | 0.42 of the LEF DC limit | 0.561 of it at most (Metal1) | 0.628 (Metal1), 0.512 (TopMetal2) | `make check-em` |
+| Static IR drop at the workload | 0.48% / 1.12% | 0.110% VDD, 0.120% VSS | 0.600% VDD, 0.852% VSS | sign-off |
+| Current density at 1.25 times the workload | 0.42 of the LEF DC limit | 0.561 of it at most (Metal1) | 0.629 (Metal1), 0.746 (TopMetal2, north VSS tap at x = 3,190 um) | `make check-em` |
 | Insertion delay and skew, flat | 5.1 ns, 0.8 ns | | 3.400 ns, 0.626 ns, slow corner | `make check-flat` |
 | SRAM clock to capture flops (plan) | 0.1 ns | | 0.039 ns slow, 0.020 ns fast | `make check-flat` |
 | Timing models against flat timing | 0.02 ns optimistic | | +0.014 ns optimistic at most (hold of `reg_rdata[9]`), -0.152 ns pessimistic at most (setup of `scan_en` in `shift`) | `make eco-handoff` |
@@ -63,6 +66,7 @@ The sign-off summaries are in [runs/](runs/README.rst).
 | Cycles per push and per drain | 512, 4,096 | 512, 4,096 | | bench run `workload` |
 | Power at the workload, typical corner | | 113.3 mW | 581.4 mW | sign-off |
 | DRC, with the kit's extra rules, and LVS | no marker | 0 and clean | 0 and clean | sign-off, `make eco-extra-drc` |
+| TopMetal2 space beside wide lines (the kit's TM2.bR), within one shape too | no marker | no TopMetal2 | 0 (release 1.4's top: 14) | sign-off's drc with `scripts/topmetal2_space.drc`, `make eco-negative` |
 | Router violations | 0 | 0 | 0 | `make check-route`, `make eco-route` |
 | Mutants caught | 85%, 70% of control | 28 of 30, 18 of 20 | 30 of 30, 17 of 20 | sign-off |
 | Mutants of the dropped-push flag | every one | | 14 of 14 | `make eco-mutants` |
@@ -74,6 +78,11 @@ The sign-off summaries are in [runs/](runs/README.rst).
 ## Closed and open
 
 Closed in release 1.5, each with its figure above:
+
+- The ECO bridges the supply's TopMetal2 slots that break the kit's rule
+  TM2.bR in release 1.4, and sign-off judges the rule within one shape with
+  an own deck, which finds the 14 slots in release 1.4's top and none in
+  release 1.5's ([runs/topmetal2_slots.rst](runs/topmetal2_slots.rst)).
 
 - Sign-off verifies the `bist` mode's reset crossings under the reset scheme
   and times `scan_en` in the `shift` mode at both levels; only `shift` keeps
@@ -91,7 +100,16 @@ Closed in release 1.5, each with its figure above:
   gated clock trees, built with skew on purpose, and 0.25 mW of spare cells
   ([runs/power_split.rst](runs/power_split.rst)).
 
-Still open: nothing in `signoff/pending`. Known weaknesses:
+Still open: nothing in `signoff/pending`. Known issues and weaknesses:
+
+- `lira_acc:drc:rule/TM2.bR`: release 1.4's top breaks the kit's rule at 14
+  slots of its supply stripes, 3 um wide over runs of 52.0 to 112.6 um. The
+  kit's deck, which sign-off runs, finds none of them, and release 1.4's
+  configuration does not run the own deck, so its SIGNOFF PASS does not cover
+  this rule. Release 1.5's metal mends it.
+- The bridges raise the signed current density of TopMetal2 at the north VSS
+  taps, fed at one point each as sign-off's sources give them, from 0.512 to
+  0.746 of the limit. The cause was not traced in the solver's network.
 
 - The partition's gated clock trees draw about 7 mW more than balanced trees
   would. The fix changes the base masks and waits for the next full build.
