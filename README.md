@@ -33,8 +33,9 @@ one clean run at commit dadef9b, recorded in
 clean clone, which rebuilds both levels and the ECO and signs off all three,
 then `make eco-handoff` beside the command of `make eco-extra-drc`. The
 partition, release 1.4's top and the ECO's top give SIGNOFF PASS, the kit's
-extra DRC rules pass on the ECO's GDS, and `signoff/pending` is empty. Release 1.5 is signed off. Its
-first release run is [runs/release_1_5.rst](runs/release_1_5.rst).
+extra DRC rules pass on the ECO's GDS, and `signoff/pending` is empty.
+Release 1.5 is signed off. Its first release run is
+[runs/release_1_5.rst](runs/release_1_5.rst).
 
 Releases 1.2 to 1.4 and what changed in each are in
 [doc/release.rst](doc/release.rst). The chip owner's notes for the hard block,
@@ -110,7 +111,6 @@ Still open: nothing in `signoff/pending`. Known issues and weaknesses:
 - The bridges raise the signed current density of TopMetal2 at the north VSS
   taps, fed at one point each as sign-off's sources give them, from 0.512 to
   0.746 of the limit. The cause was not traced in the solver's network.
-
 - The partition's gated clock trees draw about 7 mW more than balanced trees
   would. The fix changes the base masks and waits for the next full build.
 - The flow extracts both corners at nominal capacitance, where sign-off takes
